@@ -1,0 +1,520 @@
+SXE frame extrapolation engine
+==============================
+
+The stereo-shared frame extrapolation engine (SXE) takes one rendered
+left-eye frame, the previous right-eye output and one motion and disparity
+field, and produces the left-eye and right-eye frames for display time. The
+SoC has one engine, between the render compositor and the display pipe. It is
+hardened as one flat ASAP7 block, ``sxe``, clocked at 1.0625 GHz (941 ps), with
+about 50,000 standard cells and nine single-port SRAM macros.
+
+The frame is processed in bands of 16 rows by 256 pixels. For every band the
+engine first loads the band's left-eye pixels, the matching band of the
+previous right-eye output (the history) and the band's field tiles, and then
+processes the band, producing the band's pixels for both eyes on two output
+streams. Inputs are accepted only in the load phase.
+
+This document is the specification from which the RTL, the reference model
+and the testbench are written. Port and register details are in the
+interface description, and what chip integration needs is in the integration
+notes.
+
+Terms and formats
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Definition
+   * - Pixel
+     - 30 bits, R, G and B of 10 bits each, R in bits 9:0, G in 19:10, B in 29:20
+   * - Frame beat
+     - four pixels in bits 119:0, pixel 0 in the lowest bits. Bits 127:120
+       are ignored on inputs and zero on outputs.
+   * - Field tile
+     - 34 bits: motion x in bits 11:0 and motion y in bits 23:12 (signed
+       12-bit, 4 fraction bits), disparity in bits 33:24 (unsigned 10-bit,
+       4 fraction bits). Motion and disparity are in pixels.
+   * - Field beat
+     - one tile in bits 33:0, bits 63:34 ignored
+   * - Band
+     - 16 rows by 256 pixels. Band-local coordinates are ``x`` = 0 to 255
+       and ``y`` = 0 to 15.
+   * - Tile
+     - 8 by 8 pixels. A band holds 2 rows by 32 columns of its own tiles.
+   * - Band field
+     - 4 rows by 34 columns of tiles (136): the band's own tiles and a
+       one-tile halo all round. Halo row and column indices are ``r`` = 0 to 3
+       and ``c`` = 0 to 33, so that the band's own tiles are ``r`` = 1, 2 and
+       ``c`` = 1 to 32. At the frame's edges the render engine repeats the
+       edge tiles into the halo.
+   * - Frame
+     - ``WIDTH_BANDS`` by ``HEIGHT_BANDS`` bands in raster order (band
+       columns first). A field of 0 means 256. The 2,560 by 2,560 display is
+       10 by 160 bands.
+   * - ``LANES``
+     - number of pixel lanes, a package parameter from 3 to 6. It is 4 in
+       this build.
+
+In the formulas below ``>>`` is an arithmetic shift to the right (a division
+by a power of two that rounds towards minus infinity), and ``&`` is a bitwise
+AND on two's complement values. Every rounding is half up, that is
+``(v + 2^(n-1)) >> n``.
+
+Function
+--------
+
+Processing order
+~~~~~~~~~~~~~~~~
+
+A band is processed row by row. Each row is cut into groups of ``LANES``
+pixels, ``G = ceil(256 / LANES)`` groups a row, where group ``g`` covers
+``x = g * LANES + j`` for lane ``j``. Lanes whose ``x`` exceeds 255 in the last
+group of a row are idle. Each group is processed twice, first for the left eye
+and then for the right eye, and each of these is an *item*. One item enters
+the lanes a cycle, so each output stream receives ``LANES`` pixels every two
+cycles. Both items of a group share one field result.
+
+Field interpolation
+~~~~~~~~~~~~~~~~~~~
+
+Let ``V[r][c]`` be one component of tile ``(r, c)`` of the band field (motion
+x, motion y or disparity, as a plain integer in 1/16 pixel). For the pixel at
+``(x, y)``:
+
+.. code-block:: text
+
+   c0 = (x + 4) >> 3          wx = (2 * x + 9) & 15
+   r0 = (y + 4) >> 3          wy = (2 * y + 9) & 15
+   top    = (16 - wx) * V[r0][c0]     + wx * V[r0][c0 + 1]
+   bottom = (16 - wx) * V[r0 + 1][c0] + wx * V[r0 + 1][c0 + 1]
+   v      = ((16 - wy) * top + wy * bottom + 128) >> 8
+
+The weights place each tile's value at its centre, so ``wx`` runs 9, 11, 13,
+15, 1, 3, 5, 7 across a tile. Both weights are 4-bit and never zero. The
+result has the width and format of the component (motion ``mx``, ``my``
+signed, disparity ``d`` unsigned). A group of up to six lanes spans at most
+three tile columns, ``c0`` of its first lane to ``c0 + 1`` of its last.
+
+Extrapolation
+~~~~~~~~~~~~~
+
+Motion is scaled to display time by the 8-bit fraction ``f`` of the
+``FRACTION`` register, read as ``f / 256``:
+
+.. code-block:: text
+
+   ex = (mx * f + 128) >> 8
+   ey = (my * f + 128) >> 8
+
+``ex`` and ``ey`` are signed 12-bit with 4 fraction bits. A motion vector
+points from the output pixel to its source, so a positive ``ey`` samples a
+lower row.
+
+Sample positions
+~~~~~~~~~~~~~~~~
+
+Positions are in 1/16 pixel, relative to the band. The left-frame sample of a
+pixel is displaced by the extrapolated motion, and for the right eye also by
+minus the disparity:
+
+.. code-block:: text
+
+   sx = 16 * x + ex - (eye is right ? d : 0)
+   sy = 16 * y + ey
+
+The left-frame sample *leaves the band* when ``sx < 0``, ``sx > 4080``,
+``sy < 0`` or ``sy > 240``. The history sample is taken at the
+motion-extrapolated position, clamped to the band:
+
+.. code-block:: text
+
+   hx = min(max(16 * x + ex, 0), 4080)
+   hy = min(max(16 * y + ey, 0), 240)
+
+Clamping the history position keeps every history tap inside the band, so a
+pixel whose left sample leaves the band never reads history from the far side
+of the band.
+
+Occlusion
+~~~~~~~~~
+
+The *sampled disparity* ``ds`` of a pixel is the disparity of the band's own
+tile that holds its left-frame sample, ``D[1 + (sy >> 7)][1 + (sx >> 7)]``,
+read from the band field without interpolation. A pixel is *occluded* when
+its left-frame sample leaves the band, or when it is a right-eye pixel and
+``|ds - d| > T``, where ``T`` is the 10-bit ``THRESHOLD`` register (4
+fraction bits). Left-eye pixels use only the band-exit test. An occluded
+pixel takes the history sample and issues no left-frame read, and any other
+pixel takes the left-frame sample and issues no history read.
+
+Bilinear filter
+~~~~~~~~~~~~~~~
+
+The chosen sample position ``(px, py)`` (``(sx, sy)`` or ``(hx, hy)``) selects
+four taps of its strip:
+
+.. code-block:: text
+
+   ix = px >> 4    fx = px & 15    ix1 = min(ix + 1, 255)
+   iy = py >> 4    fy = py & 15    iy1 = min(iy + 1, 15)
+
+For each colour channel, with ``P(col, row)`` the channel value of the strip's
+pixel:
+
+.. code-block:: text
+
+   top    = (16 - fx) * P(ix, iy)  + fx * P(ix1, iy)
+   bottom = (16 - fx) * P(ix, iy1) + fx * P(ix1, iy1)
+   out    = ((16 - fy) * top + fy * bottom + 128) >> 8
+
+The tap clamp only acts where the fraction is zero, so it never changes a
+result. The weights sum to 256, so ``out`` never exceeds 1,023 and the clamp
+to 10 bits is a width cut with no comparison. The output pixel is the
+filtered history sample for an occluded pixel and the filtered left-frame
+sample otherwise.
+
+Bands, frames and the load phase
+--------------------------------
+
+Each band takes exactly 1,024 beats on the left-eye input, 1,024 beats on the
+history input and 136 beats on the field input. Frame beat ``k`` of a band
+holds pixels ``x = 4 * (k & 63)`` to ``x + 3`` of row ``y = k >> 6``, and field
+beat ``k`` holds tile ``r = k / 34``, ``c = k mod 34``. Input ``tlast`` is not
+read, because the beat counts define the band. Input ``tuser`` marks the first
+beat of a frame and is read only to realign after a core reset.
+
+The engine moves through three phases:
+
+#. *Frame boundary.* The engine copies the configuration registers into its
+   own working copy in every cycle. Once the copied ``ENABLE`` is 1 it enters
+   the load phase of the frame's first band.
+#. *Load.* Each input stream is ready until it has taken its band's beats.
+   The three streams load independently, and the phase ends when all three
+   have their band.
+#. *Process.* Every item of the band passes through the lanes. When the last
+   item has issued its reads, the strips are free, and the engine enters the
+   load phase of the next band, or the frame boundary after the frame's last
+   band. Output of the band's last items overlaps the next load.
+
+Configuration writes therefore take effect from the next frame. A write whose
+response is returned while the engine waits at a frame boundary applies to
+the frame that follows. The ``ENABLE`` bit is also read only at a frame
+boundary, so clearing it stops the engine after the frame in progress.
+
+Each output stream carries its eye's 1,024 beats of the band in raster order.
+``tlast`` is set on beat 1,023 of every band, and ``tuser`` on beat 0 of the
+first band of a frame.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+A full-load band at ``LANES`` = 4 takes 1,024 load cycles and 2,048 process
+cycles for 8,192 output pixels, 2.67 pixels a cycle before bubbles and
+stalls. The field unit may leave a few cycles without an item at the start of
+each row while it loads the row's tile window. The engine must sustain at
+least 1.6 output pixels a cycle on the reference workload of the testbench,
+which covers 2,560 by 2,560 pixels an eye at 120 Hz (1.48 pixels a cycle).
+
+With the sinks ready and no bank conflict, the first output beat of a band is
+valid no more than 22 cycles after the cycle in which the last input beat of
+the band was accepted, provided that the band's field tiles were complete at
+least 8 cycles earlier. Of these, 2 cycles capture and write the last beat,
+and at most 20 run from the first group's field lookup to its output beat.
+
+Bank conflicts and the stall
+----------------------------
+
+Each strip has four banks. A row of a band is 64 words of four pixels, and
+the word at row ``y``, word ``w`` lies in bank ``{y[0], w[0]}`` at address
+``{y[3:1], w[5:1]}``. A bilinear footprint covers two adjacent rows and at
+most two adjacent words, so it touches each bank of its strip once at most.
+
+In every item, each active lane requests the words of its four taps in the
+strip that it reads. For each of the eight banks the requests may name several
+distinct addresses. An item occupies ``N`` arbitration cycles, where ``N`` is
+the largest number of distinct addresses requested from one bank, and at least
+1. A bank serves one address a cycle, every lane that requested that address
+at once, lowest lane first. An item with ``N`` > 1 is a *conflict*, and it
+holds the pipe above the SRAMs for ``N - 1`` cycles. Lanes that request the
+same address never conflict.
+
+The arbiter registers the conflict, loads the unserved requests into its own
+pending register and sets the stall on one edge. The stage above it took the
+next item on that same edge, because the stall was still low. While the stall
+is set, every stage from the field unit down to the arbiter's input holds.
+The stall is replicated, one register copy a lane and one for the field unit,
+each computed from the same inputs, because its fan-out to the clock-gate
+enables of every lane must fit in about 650 ps.
+
+Stages below the SRAMs never hold. Every SRAM read is captured on the next
+edge, whatever the stall, and an item leaves the capture stage as soon as
+every lane's reads have returned. The filters, the occlusion select and the
+output packing pass items or bubbles on every edge into the output FIFOs, so
+no read that returns during a stall can overwrite an item that is waiting.
+Each output FIFO has a registered almost-full flag that joins the stall, set
+while its free space is no more than the beats that can still arrive from the
+pipe after the flag rises.
+
+Without output backpressure the stall counter therefore grows by ``N - 1`` for
+every item, and the conflict counter by one for every item with ``N`` > 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 10 50
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - Left-frame strip
+     - ``fakeram_256x128``
+     - 4 banks
+     - the current band, 16 rows by 256 pixels
+   * - History strip
+     - ``fakeram_256x128``
+     - 4 banks
+     - the same band of the previous right-eye output
+   * - Field tiles
+     - ``fakeram7_256x34``
+     - 1
+     - the band field, tile ``(r, c)`` at address ``{r[1:0], c[5:0]}``
+
+The field unit also keeps a 64-entry register copy of the disparity of the
+band's own tiles, written during the load, for the sampled-disparity look-ups
+of every lane.
+
+Each macro sits in a wrapper (``sxe_sram_256x128``, ``sxe_sram_256x34``) that
+holds chip enable low and gates the macro's clock in every cycle without an
+access, because the kit's Liberty charges read energy on every clock edge.
+Read data is valid only in the cycle after the read, since the kit's model
+drives X after an edge with chip enable low. The kit's behavioural model ORs
+each write into the old word, so the project's own model of each macro, which
+overwrites, is used in every RTL and netlist simulation.
+
+The Liberty views of the macros are typical-only (218 ps clock to output,
+50 ps setup and hold). Timing carries a 10% derate on them, and every figure
+that rests on them is an estimate.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - ``sxe_axil_regs`` (``ctl_clk``)
+     - AXI4-Lite slave and the configuration registers, with read access to
+       status and counters
+   * - ``sxe_counters``
+     - band, stall, conflict and occluded-pixel counters on ``clk``
+   * - ``sxe_band_control``
+     - phases, frame position, the working copy of the configuration
+   * - ``sxe_stream_in`` (two)
+     - left-eye and history beats into their strips, bank and address from
+       the beat count, realignment after reset
+   * - ``sxe_field_unit``
+     - field beats into the field SRAM and the disparity copy, the tile
+       window, interpolation, extrapolation, one item a cycle
+   * - ``sxe_gather`` (per lane)
+     - sample positions, band-exit test, sampled disparity, occlusion flag,
+       tap banks, addresses and pixel selects
+   * - ``sxe_bank_arbiter``
+     - per strip and bank one address a cycle, the pending register and the
+       replicated stall
+   * - ``sxe_bank_capture`` (per bank)
+     - beside each macro, cuts the read word to the pixels that each lane
+       needs and captures them
+   * - ``sxe_bilinear`` (two per lane)
+     - tap weights, horizontal and vertical interpolation, rounding
+   * - ``sxe_occlusion`` (per lane)
+     - selects the history result where the flag is set
+   * - ``sxe_stream_out`` (two)
+     - packs ``LANES`` pixels every two cycles into four-pixel beats, the
+       output FIFO and its almost-full flag
+   * - ``sxe_clock_gate``, ``sxe_sram_*``
+     - wrappers around the kit's ICG cell and the macros
+
+The pipeline at ``LANES`` = 4, in ``clk`` cycles from the field lookup, is
+planned as follows. The stage contents are fixed at the first placed timing
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15
+
+   * - Stage
+     - Cycles
+   * - field read and capture
+     - 2
+   * - interpolation
+     - 2
+   * - extrapolation
+     - 2
+   * - gather
+     - 2
+   * - arbitration
+     - 1
+   * - SRAM read and capture
+     - 1
+   * - filters
+     - 3
+   * - occlusion select
+     - 1
+   * - packing and output register
+     - 2
+   * - total, against 20
+     - 16
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 941 ps
+     - everything but the register interface
+   * - ``ctl_clk``
+     - 1,882 ps
+     - the AXI4-Lite slave and the configuration registers
+
+``ctl_clk`` is made outside the block by dividing ``clk`` by two, and its
+rising edges are aligned to rising edges of ``clk`` at the ports, within
+20 ps at every corner. The two domains are one timing domain, and paths
+between them are single-cycle paths of 941 ps with no synchronizer. The port
+skew is added to the uncertainty of every path between the two clocks.
+
+Each domain has an active-low reset that is synchronous to its clock at the
+port. Every register that needs a reset uses it synchronously, and every
+clock-gate enable includes the reset of its domain, so gated registers are
+reset too. Each ready output is forced low in every cycle in which the reset
+of its domain is low at the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Clears the pipeline, the phases, the output streams, the counters
+       and the working copy of the configuration. A band in flight is lost.
+       The configuration registers keep their values. Each input stream
+       then accepts and discards beats until a beat with ``tuser`` set,
+       which becomes beat 0 of the first band, so sources that run on
+       through the reset are realigned at their next frame.
+   * - ``ctl_rst_n``
+     - 4 ``ctl_clk`` cycles
+     - Returns the registers to their defaults and drops any AXI4-Lite
+       transaction in progress without a response. The engine completes
+       the frame in flight with its working copy, and then waits at the
+       frame boundary, because the default ``ENABLE`` is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - ``clk`` 941 ps, ``ctl_clk`` 1,882 ps
+     - ``scan_en`` = 0
+   * - ``shift``
+     - ``clk`` and ``ctl_clk`` 10 ns, in phase from the tester
+     - ``scan_en`` = 1
+
+Scan
+----
+
+Every flip-flop is scanned, in 32 chains of at most 500 flops stitched by
+placement. The ``ctl_clk`` flops have chains of their own, and no chain mixes
+the two clocks. ASAP7's scan flop has only an inverted output, so the chains
+invert. The SRAMs are not scanned. The scan ports stand in the RTL with the
+outputs tied low, and the flow rewires them when it stitches the chains.
+
+Clock gating and power
+----------------------
+
+Every pipeline register group is clocked through an explicit
+``sxe_clock_gate`` (the kit's ICG cell, test enable on ``scan_en``), enabled by
+its stage's valid, the stall and, for the filters, the occlusion flag. At
+least 90% of the flops must be gated. The filter whose result will not be
+used holds its input registers, which keeps the filters of idle lanes quiet.
+
+Power is measured against the sustained full-load run:
+
+* Idle means the clock running and no valid input. Standard-cell power must
+  then stay at or under 15% of full load, so nothing toggles in idle but the
+  clock trunk above the gates.
+* Partial load is the full-load scene, with under 10% of pixels occluded,
+  with the sources offering beats at half the rate that the full-load run
+  sustains, so that bands arrive at half the rate. Its power is then about
+  half the full-load power plus half the idle power, and must be at most
+  60% of full load. A source that is valid in half the cycles at random is
+  a different load, because the engine takes input only in the load phase.
+  That figure is reported beside the target, as information.
+
+Flops and clock buffers are RVT. Logic may use LVT and SLVT, with SLVT at
+most 28% of the cells.
+
+Physical design
+---------------
+
+The targets are a core clock of 941 ps at SS, 0.63 V and 100 C with 5% OCV,
+hold also met at FF, setup uncertainty 30 ps and hold uncertainty 8 ps, clock
+insertion delay at most 350 ps on ``clk`` and 420 ps on ``ctl_clk``, static IR
+drop at most 3% a rail with 3.5 mW assumed for each macro, signals on M1 to
+M7 and only power on M8 and M9.
+
+The outline is a rectangle about 1.6 to 1 wide, sized for 54% starting
+utilization from the scan-replaced netlist's area (standard cells, taps and
+macros over the core). The plan's estimate at ``LANES`` = 4 is 8,700 um2 of
+cells with scan flops and 11,611 um2 of macros, a core of about
+37,600 um2, or 245 by 153 um. The flow computes the outline from the
+synthesized netlist, and the outline is fixed at RTL freeze.
+
+* The eight strip macros stand in one row along the south edge, the left
+  strip in the west half near its input and the history strip in the east
+  half. They face each other in pairs, one of each pair mirrored, so that
+  each pair shares one channel that holds the pins of both macros and their
+  bank capture logic.
+* The field macro stands at the north edge, near the field pins.
+* The lanes' field, gather and arbiter logic sits in the centre of the logic
+  band above the macros, the left-sample filters above the left strip, the
+  history filters above the history strip, and the occlusion and output
+  packing at the east edge. The stream writers sit at the west edge.
+
+The ``clk`` root is at the north-centre pin. A short buffered trunk reaches
+the clock gates, which sit in the first two levels of the tree, with the
+stall copies beside them. The macro clock pins hang on the register tree.
+The planned insertion is 300 ps at the slow corner. The grid has M1 and M2
+rails, M5 straps over the macros to their M4 supply pins and a mesh on M6 to
+M9.
+
+Verification
+------------
+
+A Python reference model, written from this specification, is bit-exact in
+formats and rounding, and a committed generator writes the testbench's
+stimulus and expected outputs. The self-checking testbench is written from
+this specification, independently of the RTL. Its runs are the sustained
+full-load workload, which prints ``FIGURE pixels_per_cycle`` and gives the
+activity for power, idle, partial load, conflicts, random output
+backpressure, register access with the counters, band edges and frame
+corners, the directed cases of the design review, and the resets, each alone
+and both together in mid-traffic.

@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it. A second reading of the
+plan added cases 13 to 17. Findings 18 to 21 were found while the
+specification was written. Each row gives the failing case, its severity, the
+fix now in the specification, and the test or run that covers it. Bench runs
+are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``LANES`` = 4, right eye, row 6, group 64 to 67, disparity 0 in lane
+       0 and 9 px in lane 3. Both left samples fall in bank {0,0} (addresses
+       0x68 and 0x67). The stage above the arbiter takes the next group on
+       the conflict edge, so no register holds 0x67 and pixel 67 is
+       filtered from stale data.
+     - serious
+     - The arbiter keeps the unserved requests in its own pending register,
+       loaded on the conflict edge, and holds the stall until it is empty.
+     - ``directed`` (this case, pixel by pixel), ``conflicts``
+   * - 2
+     - ``m_axis_left_tready`` falls in cycle T. The stall first holds at
+       T+3, and about eight beats arrive behind the one on the pins, which a
+       two-entry skid buffer drops.
+     - serious
+     - Each output stream has a FIFO whose registered almost-full flag joins
+       the stall, with room for every beat still in flight after the flag
+       rises.
+     - ``backpressure`` (tready low for 1, 2, 3 and many cycles at random)
+   * - 3
+     - A 2,560-wide frame, band row 12 lies between tile rows 11 and 12,
+       and tile row 12 belongs to the band below, which arrives ten bands
+       later. Every band has a seam.
+     - serious
+     - Each band's field arrives with a one-tile halo, 4 by 34 tiles,
+       written during the band's load. The render engine repeats edge tiles
+       at the frame's edges.
+     - ``edges`` (field gradient across band boundaries and at the four
+       frame corners)
+   * - 4
+     - At ``LANES`` = 3 the group 6 to 8 needs tile columns 0, 1 and 2, and
+       at 6 a sliding 2 by 2 window needs 1.5 field reads a cycle.
+     - serious
+     - A window of three tile columns from which each lane picks its tiles,
+       and both eyes of a group share one field result (0.5 reads a cycle at
+       4 lanes, 0.75 at 6).
+     - field unit bench at ``LANES`` 3, 4, 5 and 6, and the top bench at 4
+   * - 5
+     - ``LANES`` = 6 with rows alternating by eye is capped at four pixels a
+       cycle by the one-beat-a-cycle streams.
+     - serious
+     - The eyes alternate by group, so each stream carries ``LANES`` pixels
+       every two cycles.
+     - ``workload`` (``FIGURE pixels_per_cycle``)
+   * - 6
+     - From a random start, ``rst_n`` low for 20 cycles with the sink not
+       ready. The output register's clock gate never opens, and ``tvalid``
+       leaves reset at a random value.
+     - serious
+     - Every clock-gate enable includes the domain's reset.
+     - ``reset_both`` from a random start, gate-level simulation from random
+       starts and all ones
+   * - 7
+     - The field macro is read at edge N and a conflict stalls cycles N+1 to
+       N+3. The capture register holds, chip enable goes low, the kit's
+       model drives X, and the capture loads X at N+4.
+     - serious
+     - Every SRAM read is captured on the next edge whatever the stall. The
+       stall only stops new reads.
+     - ``directed`` (conflicts in every group), field unit bench with a
+       stall after a field read, macro model driving X with chip enable low
+   * - 8
+     - Sources valid in half the cycles double the load phase, and a band
+       then costs the same energy in 4,096 cycles, at least 75% of full load.
+     - serious
+     - Partial load is defined as bands arriving at half the full-load rate.
+       The random half-valid figure is reported beside it as information.
+     - ``partial``, and the power ratios measured on the routed netlist
+   * - 9
+     - 11,000 flops become scan flops (0.3645 um2, not 0.2916), which adds
+       802 um2 and raises utilization from 54% to 56.2%.
+     - minor
+     - The outline is sized from the scan-replaced netlist's area.
+     - floorplan check in CI (utilization of the placed scan netlist)
+   * - 10
+     - A one-cycle stall between two ``ctl_clk`` edges is missed by
+       counters on ``ctl_clk``.
+     - minor
+     - The counters run on ``clk`` and are read over the 941 ps path.
+     - ``registers`` and ``conflicts`` (counters against the model's counts)
+   * - 11
+     - The kit's model ORs writes into the old word, so a band that writes
+       R = 0x001 over R = 0x3FF reads 0x3FF.
+     - minor
+     - The project's own overwriting model of each macro is used in every
+       simulation.
+     - every run of more than one band
+   * - 12
+     - The kit's Liberty charges 1.345 pJ on every clock edge whatever chip
+       enable is, about 2.9 mW a macro at 1.0625 GHz.
+     - minor
+     - Each macro wrapper gates the macro's clock when no access is issued.
+     - power report of the idle run, macro power listed apart
+   * - 13
+     - A left-eye pixel in row 0 with motion one row up samples row -1 and
+       takes history, also at row -1, whose bank and address bits select row
+       15 on the far side of the band.
+     - serious
+     - The history position is clamped to the band, so every tap lies in
+       rows 0 to 15 and columns 0 to 255. Model and RTL use the same rule.
+     - ``edges``, model unit tests
+   * - 14
+     - Group Z is waiting in the capture registers and group A has a bank
+       conflict. A's first reads return during the stall and overwrite Z.
+       An almost-full stall does the same without any conflict.
+     - serious
+     - Stages below the SRAMs never hold. A collected item moves on at the
+       next edge, and the output FIFOs take everything in flight.
+     - ``conflicts``, ``directed``, ``backpressure``
+   * - 15
+     - A core reset after 500 left and 700 history beats, with sources that
+       run on, leaves both strips rotated by different offsets for every
+       later frame.
+     - serious
+     - After a core reset each input stream discards beats until one with
+       ``tuser`` set, and counts from there.
+     - ``reset_core`` with sources that continue through the reset
+   * - 16
+     - ``ctl_clk`` arrives 40 ps after ``clk``, and a hold-critical path from
+       a counter into a ``ctl_clk`` register fails on silicon though block
+       sign-off passes.
+     - serious
+     - The integration notes bound the skew between the two clock ports to
+       20 ps at every corner, and the constraints add it to the setup and
+       hold uncertainty of every path between the two clocks.
+     - timing sign-off of both modes at the slow and fast corners
+   * - 17
+     - A display fraction written in the middle of a frame changes the
+       remaining bands, and the picture tears. A control reset in
+       mid-frame does the same with the default values.
+     - serious
+     - The engine copies the configuration at a frame boundary and uses the
+       copy for the whole frame. Writes and control resets take effect
+       from the next frame.
+     - ``config``, ``reset_ctl``
+   * - 18
+     - ``LANES`` of 3, 5 and 6 do not divide 256, so the last group of a row
+       has lanes beyond pixel 255 that would read outside the band.
+     - minor
+     - Such lanes are idle and issue no read, and the packer takes only the
+       valid lanes of a group.
+     - field unit bench at 3 to 6. The packer is exercised only at the
+       chosen ``LANES`` by the top bench.
+   * - 19
+     - A sample at column 255 with a zero fraction names a tap at column
+       256, which does not exist, and a footprint test on all four taps
+       would flag every pixel of the last row and column as leaving the
+       band.
+     - minor
+     - The band-exit test reads the sample position, and the second tap
+       index is clamped, which changes no result because its weight is
+       zero.
+     - model unit tests, ``edges``
+   * - 20
+     - The disparity test applied to left-eye pixels compares a disparity
+       with itself along a shifted position and flags depth edges of the
+       left view, where the left frame is valid.
+     - minor
+     - Only right-eye pixels take the disparity test. Left-eye pixels are
+       occluded only when their sample leaves the band.
+     - ``workload``, ``edges`` (checked against the model)
+   * - 21
+     - A bilinear result with weights that sum to 256 never exceeds 1,023,
+       so a clamp comparison would be logic that no input reaches.
+     - minor
+     - The clamp to 10 bits is a width cut.
+     - model unit tests

@@ -27,7 +27,7 @@ package sxe_pkg;
   localparam int WORD_BITS = 128;
   localparam int ADDR_BITS = 8;
 
-  // Cycles from an arbiter issue to the stream_out input, set by the lane pipe
-  localparam int BELOW_SRAM_STAGES = 8;
+  // Edges from the edge that issues an item's last strip read to the edge that raises pix_valid
+  localparam int BELOW_SRAM_STAGES = 5;
 
 endpackage

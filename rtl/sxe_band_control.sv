@@ -1,0 +1,126 @@
+// Band and frame sequencer
+
+module sxe_band_control
+  import sxe_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_en,
+  input  logic                     config_enable,
+  input  logic [7:0]               config_width_bands,
+  input  logic [7:0]               config_height_bands,
+  input  logic [FRACTION_BITS-1:0] config_fraction,
+  input  logic [DISP_BITS-1:0]     config_threshold,
+  input  logic                     left_loaded,
+  input  logic                     hist_loaded,
+  input  logic                     field_loaded,
+  input  logic                     left_resync,
+  input  logic                     hist_resync,
+  input  logic                     field_resync,
+  input  logic                     process_done,
+  output logic                     load_start,
+  output logic                     process_start,
+  output logic                     band_first,
+  output logic [FRACTION_BITS-1:0] fraction,
+  output logic [DISP_BITS-1:0]     threshold,
+  output logic [3:0]               status
+);
+
+  logic       loading;
+  logic       processing;
+  logic       at_boundary;
+  logic       start_load;
+  logic       start_process;
+  logic       running;
+  logic [7:0] width_bands;
+  logic [7:0] height_bands;
+  logic [7:0] column;
+  logic [7:0] row;
+  logic       last_column;
+  logic       last_row;
+  logic       all_loaded;
+  logic       band_done;
+  logic       copy_clk;
+  logic       position_clk;
+
+  assign at_boundary = ~loading & ~processing;
+  assign band_done = processing & process_done;
+
+  // Ignore the loaded levels while load_start is still reaching the writers
+  assign all_loaded = left_loaded & hist_loaded & field_loaded & ~load_start;
+
+  // A count of 0 means 256, which the 8-bit wrap of count - 1 already handles
+  assign last_column = column == width_bands - 8'd1;
+  assign last_row = row == height_bands - 8'd1;
+
+  // Leave the boundary once ENABLE is copied, and load after every band but the last
+  assign start_load = (at_boundary & config_enable) | (band_done & ~(last_column & last_row));
+  assign start_process = loading & all_loaded;
+
+  // Phases and start pulses
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      loading <= 1'b0;
+      processing <= 1'b0;
+      load_start <= 1'b0;
+      process_start <= 1'b0;
+    end else begin
+      loading <= start_load | (loading & ~all_loaded);
+      processing <= start_process | (processing & ~process_done);
+      load_start <= start_load;
+      process_start <= start_process;
+    end
+  end
+
+  // Copy the configuration while waiting at the frame boundary. The copy
+  // taken on the edge that leaves the boundary is the one that starts the
+  // frame, so a write answered at the boundary always reaches the next frame.
+  sxe_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (at_boundary | reset),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    if (reset) begin
+      running <= 1'b0;
+      width_bands <= '0;
+      height_bands <= '0;
+      fraction <= '0;
+      threshold <= '0;
+    end else begin
+      running <= config_enable;
+      width_bands <= config_width_bands;
+      height_bands <= config_height_bands;
+      fraction <= config_fraction;
+      threshold <= config_threshold;
+    end
+  end
+
+  // Step to the next band in raster order
+  sxe_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (band_done | reset),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    if (reset) begin
+      column <= '0;
+      row <= '0;
+    end else if (last_column) begin
+      column <= '0;
+      row <= last_row ? '0 : row + 8'd1;
+    end else begin
+      column <= column + 8'd1;
+    end
+  end
+
+  assign band_first = (column == '0) & (row == '0);
+
+  // Status bits
+  assign status = {running, left_resync | hist_resync | field_resync, processing, loading};
+
+endmodule

@@ -383,7 +383,13 @@ def summary(name, result):
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the SXE reference model.")
     parser.add_argument("cases", nargs="*", default=list(CASES), help="case names, all by default")
+    parser.add_argument("--out", help="folder to write the cases to, tests/cases by default")
     arguments = parser.parse_args()
+
+    # Write elsewhere to compare with the committed cases
+    global CASES_DIR
+    if arguments.out:
+        CASES_DIR = os.path.abspath(arguments.out)
 
     lines = []
     for name in arguments.cases:

@@ -11,8 +11,8 @@ module sxe_bank_arbiter
   input  logic                                      request_last,
   input  logic                                      issue_last,
   input  logic [LANES-1:0][1:0][BANKS-1:0]          request,
-  input  logic [LANES-1:0][1:0][2:0]                request_row_high,
-  input  logic [LANES-1:0][1:0][4:0]                request_word_high,
+  input  logic [LANES-1:0][1:0][1:0][2:0]           request_row_high,
+  input  logic [LANES-1:0][1:0][1:0][4:0]           request_word_high,
   input  logic [LANES-1:0][1:0][2:0]                issue_row_high,
   input  logic [LANES-1:0][1:0][4:0]                issue_word_high,
   input  logic [1:0]                                almost_full,
@@ -49,7 +49,7 @@ module sxe_bank_arbiter
       for (genvar j = 0; j < LANES; j++) begin : g_source
         assign candidate[s][b][j] = stall_q ? pending_q[s][b][j] : request[j][s][b];
         assign address[j] = stall_q ? {issue_row_high[j][b / 2], issue_word_high[j][b % 2]} :
-                                      {request_row_high[j][b / 2], request_word_high[j][b % 2]};
+                                      {request_row_high[j][s][b / 2], request_word_high[j][s][b % 2]};
       end
 
       // Find the lowest requesting lane
@@ -60,12 +60,15 @@ module sxe_bank_arbiter
       end
 
       // Drive its address to the macro
-      always_comb begin
-        read_address[s][b] = '0;
-        for (int j = 0; j < LANES; j++) begin
-          read_address[s][b] = read_address[s][b] | ({ADDR_BITS{first[s][b][j]}} & address[j]);
-        end
+      logic [LANES-1:0][ADDR_BITS-1:0] chosen;
+
+      assign chosen[0] = {ADDR_BITS{first[s][b][0]}} & address[0];
+
+      for (genvar j = 1; j < LANES; j++) begin : g_choose
+        assign chosen[j] = chosen[j-1] | {ADDR_BITS{first[s][b][j]}} & address[j];
       end
+
+      assign read_address[s][b] = chosen[LANES-1];
 
       assign read_enable[s][b] = |candidate[s][b];
 

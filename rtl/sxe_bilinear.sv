@@ -47,24 +47,43 @@ module sxe_bilinear
     tap_fraction_y <= fraction_y;
   end
 
-  // Interpolate along the rows
-  logic [4:0]                         weight_left;
-  logic [CHANNELS-1:0][13:0]          top_next;
-  logic [CHANNELS-1:0][13:0]          bottom_next;
+  // Add three words into a sum word and a carry word
+  function automatic logic [1:0][17:0] add_three(logic [17:0] a, logic [17:0] b, logic [17:0] c);
+    add_three[0] = a ^ b ^ c;
+    add_three[1] = (a & b | a & c | b & c) << 1;
+  endfunction
 
-  assign weight_left = 5'd16 - {1'b0, tap_fraction_x};
+  // Interpolate along the top and the bottom row
+  // Sum each weighted pair (16 - f) * a + f * b as a plus one shifted term for every bit of f,
+  // (f[k] ? b : a) << k, in carry-save form. This takes about half the cells of two multipliers.
+  logic [CHANNELS-1:0][1:0][13:0] rows_next;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_row
-    assign top_next[c] = 14'(weight_left) * 14'(tap[0][c * CHANNEL_BITS +: CHANNEL_BITS]) +
-                         14'(tap_fraction_x) * 14'(tap[1][c * CHANNEL_BITS +: CHANNEL_BITS]);
-    assign bottom_next[c] = 14'(weight_left) * 14'(tap[2][c * CHANNEL_BITS +: CHANNEL_BITS]) +
-                            14'(tap_fraction_x) * 14'(tap[3][c * CHANNEL_BITS +: CHANNEL_BITS]);
+    for (genvar r = 0; r < 2; r++) begin : g_pair
+      logic [CHANNEL_BITS-1:0] left;
+      logic [CHANNEL_BITS-1:0] right;
+      logic [3:0][17:0]        term;
+      logic [1:0][17:0]        first;
+      logic [1:0][17:0]        second;
+      logic [1:0][17:0]        third;
+
+      assign left = tap[2 * r][c * CHANNEL_BITS +: CHANNEL_BITS];
+      assign right = tap[2 * r + 1][c * CHANNEL_BITS +: CHANNEL_BITS];
+
+      for (genvar k = 0; k < 4; k++) begin : g_term
+        assign term[k] = (tap_fraction_x[k] ? 18'(right) : 18'(left)) << k;
+      end
+
+      assign first = add_three(term[0], term[1], term[2]);
+      assign second = add_three(first[0], first[1], term[3]);
+      assign third = add_three(second[0], second[1], 18'(left));
+      assign rows_next[c][r] = 14'(third[0] + third[1]);
+    end
   end
 
-  logic [CHANNELS-1:0][13:0] top;
-  logic [CHANNELS-1:0][13:0] bottom;
-  logic [3:0]                row_fraction_y;
-  logic                      row_clk;
+  logic [CHANNELS-1:0][1:0][13:0] rows;
+  logic [3:0]                     row_fraction_y;
+  logic                           row_clk;
 
   sxe_clock_gate u_row_gate (
     .clk         (clk),
@@ -74,20 +93,30 @@ module sxe_bilinear
   );
 
   always_ff @(posedge row_clk) begin
-    top <= top_next;
-    bottom <= bottom_next;
+    rows <= rows_next;
     row_fraction_y <= tap_fraction_y;
   end
 
   // Interpolate between the rows and round half up
   // The weights sum to 256, so the sum never exceeds 1,023 after the shift and needs no clamp.
-  logic [4:0]                weight_top;
   logic [CHANNELS-1:0][17:0] sum;
 
-  assign weight_top = 5'd16 - {1'b0, row_fraction_y};
-
   for (genvar c = 0; c < CHANNELS; c++) begin : g_column
-    assign sum[c] = 18'(weight_top) * 18'(top[c]) + 18'(row_fraction_y) * 18'(bottom[c]) + 18'd128;
+    logic [3:0][17:0] term;
+    logic [1:0][17:0] first;
+    logic [1:0][17:0] second;
+    logic [1:0][17:0] third;
+    logic [1:0][17:0] fourth;
+
+    for (genvar k = 0; k < 4; k++) begin : g_term
+      assign term[k] = (row_fraction_y[k] ? 18'(rows[c][1]) : 18'(rows[c][0])) << k;
+    end
+
+    assign first = add_three(term[0], term[1], term[2]);
+    assign second = add_three(term[3], 18'(rows[c][0]), 18'd128);
+    assign third = add_three(first[0], first[1], second[0]);
+    assign fourth = add_three(third[0], third[1], second[1]);
+    assign sum[c] = fourth[0] + fourth[1];
   end
 
   logic result_clk;

@@ -21,8 +21,8 @@ module sxe_gather
   input  logic [DISP_BITS-1:0]              threshold,
 
   output logic [1:0][BANKS-1:0]             request,
-  output logic [1:0][2:0]                   request_row_high,
-  output logic [1:0][4:0]                   request_word_high,
+  output logic [1:0][1:0][2:0]              request_row_high,
+  output logic [1:0][1:0][4:0]              request_word_high,
   output logic [1:0][2:0]                   issue_row_high,
   output logic [1:0][4:0]                   issue_word_high,
   output logic [1:0]                        issue_select_first,
@@ -73,7 +73,7 @@ module sxe_gather
   assign disp_high_next = {1'b0, item_disp} + {1'b0, threshold};
   assign disp_low_next = {1'b0, item_disp} - {1'b0, threshold};
 
-  // Position stage
+  // Register the positions
   logic               position_valid;
   logic               position_right;
   logic signed [13:0] sample_x;
@@ -116,16 +116,24 @@ module sxe_gather
   assign flag = leaves | position_right & mismatch;
 
   // Split both candidate positions into taps, left strip first
-  logic [1:0][11:0]     tap_x;
-  logic [1:0][7:0]      tap_y;
-  logic [1:0]           column_last;
-  logic [1:0]           row_last;
-  logic [1:0]           word_split;
-  logic [1:0][1:0][2:0] row_high;
-  logic [1:0][1:0][4:0] word_high;
-  logic [1:0][1:0]      row_used;
-  logic [1:0][1:0]      word_used;
-  logic [1:0][1:0]      select_second;
+  logic [1:0][11:0]      tap_x;
+  logic [1:0][7:0]       tap_y;
+  logic [1:0]            column_last;
+  logic [1:0]            row_last;
+  logic [1:0]            word_split;
+  logic [1:0][1:0][2:0]  row_high;
+  logic [1:0][1:0][4:0]  word_high;
+  logic [1:0][1:0]       row_used;
+  logic [1:0][1:0]       word_used;
+  logic [1:0][BANKS-1:0] used;
+  logic [1:0][1:0]       select_first;
+  logic [1:0][1:0]       select_second;
+  logic [1:0][3:0]       fraction_x;
+  logic [1:0][3:0]       fraction_y;
+  logic [1:0]            row_top;
+  logic [1:0]            row_bottom;
+  logic [1:0]            word_first;
+  logic [1:0]            word_second;
 
   assign tap_x[0] = sample_x[11:0];
   assign tap_x[1] = history_x;
@@ -147,31 +155,35 @@ module sxe_gather
     assign word_used[s][0] = ~tap_x[s][6] | word_split[s];
     assign word_used[s][1] = tap_x[s][6] | word_split[s];
 
-    // Pick the pixel of the right-hand column
-    assign select_second[s] = column_last[s] ? 2'b11 : tap_x[s][5:4] + 2'b01;
-  end
-
-  // Request the banks of the chosen strip
-  logic [1:0][BANKS-1:0] request_next;
-
-  for (genvar s = 0; s < 2; s++) begin : g_strip
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      assign request_next[s][b] = flag == 1'(s) & row_used[flag][b / 2] & word_used[flag][b % 2];
+      assign used[s][b] = row_used[s][b / 2] & word_used[s][b % 2];
     end
+
+    // Pick the pixels of both columns and the banks of the four taps
+    assign select_first[s] = tap_x[s][5:4];
+    assign select_second[s] = column_last[s] ? 2'b11 : tap_x[s][5:4] + 2'b01;
+    assign fraction_x[s] = tap_x[s][3:0];
+    assign fraction_y[s] = tap_y[s][3:0];
+    assign row_top[s] = tap_y[s][4];
+    assign row_bottom[s] = tap_y[s][4] ^ ~row_last[s];
+    assign word_first[s] = tap_x[s][6];
+    assign word_second[s] = tap_x[s][6] ^ word_split[s];
   end
 
-  // Request stage, the arbiter input
+  // Register both candidates at the arbiter input
+  // Keep the fields of both strips, because steering them with the occlusion flag in this cycle
+  // would not fit the period. The flag only picks the strip of the requests.
   logic                  request_valid;
-  logic [1:0][BANKS-1:0] request_banks;
   logic                  request_flag;
-  logic [1:0]            request_select_first;
-  logic [1:0]            request_select_second;
-  logic [3:0]            request_fraction_x;
-  logic [3:0]            request_fraction_y;
-  logic                  request_row_top;
-  logic                  request_row_bottom;
-  logic                  request_word_first;
-  logic                  request_word_second;
+  logic [1:0][BANKS-1:0] request_used;
+  logic [1:0][1:0]       request_select_first;
+  logic [1:0][1:0]       request_select_second;
+  logic [1:0][3:0]       request_fraction_x;
+  logic [1:0][3:0]       request_fraction_y;
+  logic [1:0]            request_row_top;
+  logic [1:0]            request_row_bottom;
+  logic [1:0]            request_word_first;
+  logic [1:0]            request_word_second;
   logic                  request_clk;
 
   sxe_clock_gate u_request_gate (
@@ -182,23 +194,25 @@ module sxe_gather
   );
 
   always_ff @(posedge request_clk) begin
-    request_banks <= request_next;
     request_flag <= flag;
-    request_row_high <= row_high[flag];
-    request_word_high <= word_high[flag];
-    request_select_first <= tap_x[flag][5:4];
-    request_select_second <= select_second[flag];
-    request_fraction_x <= tap_x[flag][3:0];
-    request_fraction_y <= tap_y[flag][3:0];
-    request_row_top <= tap_y[flag][4];
-    request_row_bottom <= tap_y[flag][4] ^ ~row_last[flag];
-    request_word_first <= tap_x[flag][6];
-    request_word_second <= tap_x[flag][6] ^ word_split[flag];
+    request_row_high <= row_high;
+    request_word_high <= word_high;
+    request_used <= used;
+    request_select_first <= select_first;
+    request_select_second <= select_second;
+    request_fraction_x <= fraction_x;
+    request_fraction_y <= fraction_y;
+    request_row_top <= row_top;
+    request_row_bottom <= row_bottom;
+    request_word_first <= word_first;
+    request_word_second <= word_second;
   end
 
-  assign request = request_valid ? request_banks : '0;
+  // Request the banks of the chosen strip
+  assign request[0] = request_valid & ~request_flag ? request_used[0] : '0;
+  assign request[1] = request_valid & request_flag ? request_used[1] : '0;
 
-  // Issue stage, kept until the last read of the item
+  // Keep the issued item until its last read
   logic       issue_valid;
   logic       issue_flag;
   logic [3:0] issue_fraction_x;
@@ -218,16 +232,16 @@ module sxe_gather
 
   always_ff @(posedge issue_clk) begin
     issue_flag <= request_flag;
-    issue_row_high <= request_row_high;
-    issue_word_high <= request_word_high;
-    issue_select_first <= request_select_first;
-    issue_select_second <= request_select_second;
-    issue_fraction_x <= request_fraction_x;
-    issue_fraction_y <= request_fraction_y;
-    issue_row_top <= request_row_top;
-    issue_row_bottom <= request_row_bottom;
-    issue_word_first <= request_word_first;
-    issue_word_second <= request_word_second;
+    issue_row_high <= request_row_high[request_flag];
+    issue_word_high <= request_word_high[request_flag];
+    issue_select_first <= request_select_first[request_flag];
+    issue_select_second <= request_select_second[request_flag];
+    issue_fraction_x <= request_fraction_x[request_flag];
+    issue_fraction_y <= request_fraction_y[request_flag];
+    issue_row_top <= request_row_top[request_flag];
+    issue_row_bottom <= request_row_bottom[request_flag];
+    issue_word_first <= request_word_first[request_flag];
+    issue_word_second <= request_word_second[request_flag];
   end
 
   // Hold the lane valids with the stall
@@ -243,7 +257,7 @@ module sxe_gather
     end
   end
 
-  // Collect stage, beside the captured taps
+  // Register the tap fields beside the captured pixels
   logic collect_clk;
 
   sxe_clock_gate u_collect_gate (

@@ -55,17 +55,18 @@ module sxe_lanes
   always_ff @(posedge clk) begin
     if (reset) begin
       position_valid <= 1'b0;
+      position_eye <= 1'b0;
+      position_last <= 1'b0;
       request_valid <= 1'b0;
+      request_eye <= 1'b0;
+      request_last <= 1'b0;
+      issue_eye <= 1'b0;
+      issue_last <= 1'b0;
     end else if (!stall) begin
       position_valid <= item_valid;
-      request_valid <= position_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!stall) begin
       position_eye <= item_eye;
       position_last <= item_last;
+      request_valid <= position_valid;
       request_eye <= position_eye;
       request_last <= position_last;
       issue_eye <= request_eye;
@@ -75,8 +76,8 @@ module sxe_lanes
 
   // Form each lane's requests
   logic [LANES-1:0][1:0][BANKS-1:0] request;
-  logic [LANES-1:0][1:0][2:0]       request_row_high;
-  logic [LANES-1:0][1:0][4:0]       request_word_high;
+  logic [LANES-1:0][1:0][1:0][2:0]  request_row_high;
+  logic [LANES-1:0][1:0][1:0][4:0]  request_word_high;
   logic [LANES-1:0][1:0][2:0]       issue_row_high;
   logic [LANES-1:0][1:0][4:0]       issue_word_high;
   logic [LANES-1:0][1:0]            issue_select_first;
@@ -162,27 +163,39 @@ module sxe_lanes
   assign stall_active = stall;
 
   // Capture the returning words beside each macro
+  logic [1:0][BANKS-1:0][WORD_BITS-1:0]             read_data;
   logic [1:0][BANKS-1:0][LANES-1:0][PIXEL_BITS-1:0] pixel_first;
   logic [1:0][BANKS-1:0][LANES-1:0][PIXEL_BITS-1:0] pixel_second;
 
+  assign read_data[0] = left_rd_data;
+  assign read_data[1] = hist_rd_data;
+
   for (genvar s = 0; s < 2; s++) begin : g_strip
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      logic [LANES-1:0][PIXEL_BITS-1:0] first;
+      logic [LANES-1:0][PIXEL_BITS-1:0] second;
+
       sxe_bank_capture u_capture (
         .clk           (clk),
         .reset         (reset),
         .scan_en       (scan_en),
         .reading       (stall | request_valid),
         .served        (served[s][b]),
-        .read_data     (s == 0 ? left_rd_data[b] : hist_rd_data[b]),
+        .read_data     (read_data[s][b]),
         .select_first  (issue_select_first),
         .select_second (issue_select_second),
-        .pixel_first   (pixel_first[s][b]),
-        .pixel_second  (pixel_second[s][b])
+        .pixel_first   (first),
+        .pixel_second  (second)
       );
+
+      assign pixel_first[s][b] = first;
+      assign pixel_second[s][b] = second;
     end
   end
 
   // Filter the chosen strip only
+  // The taps load on the edge after an item's last read returns. The next item's first read is
+  // captured on that same edge at the earliest, so a capture never loses a waiting item.
   logic [LANES-1:0][1:0]                 filter_valid;
   logic [LANES-1:0][1:0][PIXEL_BITS-1:0] filter_result;
   logic [LANES-1:0]                      occluded;
@@ -231,19 +244,18 @@ module sxe_lanes
   end
 
   // Carry the item controls below the strips, which never hold
+  // The collect stage, three filter stages and the select make BELOW_SRAM_STAGES edges.
   logic [BELOW_SRAM_STAGES-1:0] below_valid;
   logic [BELOW_SRAM_STAGES-1:0] below_eye;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       below_valid <= '0;
+      below_eye <= '0;
     end else begin
       below_valid <= {below_valid[BELOW_SRAM_STAGES-2:0], final_read};
+      below_eye <= {below_eye[BELOW_SRAM_STAGES-2:0], issue_eye};
     end
-  end
-
-  always_ff @(posedge clk) begin
-    below_eye <= {below_eye[BELOW_SRAM_STAGES-2:0], issue_eye};
   end
 
   assign pix_valid = below_valid[BELOW_SRAM_STAGES-1];

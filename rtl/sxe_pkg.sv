@@ -3,7 +3,7 @@
 package sxe_pkg;
 
   // Lane count, 3 to 6
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   // Band geometry
   localparam int BAND_WIDTH = 256;

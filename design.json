@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/sxe_func.sdc",
-      "constraints/sxe_shift.sdc"
+      "constraints/sxe_func.sdc"
     ]
   },
   "goal": {

@@ -75,7 +75,7 @@ Port budgets and edges
      - register port
    * - ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``
      - north centre
-     - resets 400 ps (``rst_n``) and 700 ps (``ctl_rst_n``)
+     - resets 200 ps (``rst_n``) and 700 ps (``ctl_rst_n``)
      - ``rst_n`` also gates the input ready outputs directly
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - south

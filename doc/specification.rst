@@ -55,8 +55,9 @@ Terms and formats
        columns first). A field of 0 means 256. The 2,560 by 2,560 display is
        10 by 160 bands.
    * - ``LANES``
-     - number of pixel lanes, a package parameter from 3 to 6. It is 4 in
-       this build.
+     - number of pixel lanes, a package parameter from 3 to 6. It is 3 in
+       this build, the count whose first synthesis came nearest the planned
+       50,000 cells (66,488 cells, against 81,416 at four lanes).
 
 In the formulas below ``>>`` is an arithmetic shift to the right (a division
 by a power of two that rounds towards minus infinity), and ``&`` is a bitwise
@@ -211,10 +212,11 @@ first band of a frame.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A full-load band at ``LANES`` = 4 takes 1,024 load cycles and 2,048 process
-cycles for 8,192 output pixels, 2.67 pixels a cycle before bubbles and
-stalls. The field unit may leave a few cycles without an item at the start of
-each row while it loads the row's tile window. The engine must sustain at
+A full-load band at ``LANES`` = 3 takes 1,024 load cycles and 2,752 process
+cycles (86 groups of two items in each of 16 rows) for 8,192 output pixels,
+2.17 pixels a cycle before bubbles and stalls. At four lanes the process
+phase is 2,048 cycles. The field unit leaves 3 cycles without an item at the
+start of each row but the first while it loads the row's tile window. The engine must sustain at
 least 1.6 output pixels a cycle on the reference workload of the testbench,
 which covers 2,560 by 2,560 pixels an eye at 120 Hz (1.48 pixels a cycle).
 
@@ -342,9 +344,10 @@ Units and pipeline
    * - ``sxe_clock_gate``, ``sxe_sram_*``
      - wrappers around the kit's ICG cell and the macros
 
-The pipeline at ``LANES`` = 4, in ``clk`` cycles from the field lookup, is
-planned as follows. The stage contents are fixed at the first placed timing
-run.
+The pipeline, in ``clk`` cycles from the field lookup, is the same at every
+``LANES``. The field unit blends the upper tile row of a group in one cycle
+and the lower row in the next through one shared multiply-add a lane, which
+lets a single buffer column a tile row keep up with the window at six lanes.
 
 .. list-table::
    :header-rows: 1
@@ -354,10 +357,12 @@ run.
      - Cycles
    * - field read and capture
      - 2
-   * - interpolation
+   * - horizontal interpolation, upper and lower tile row
      - 2
-   * - extrapolation
-     - 2
+   * - vertical interpolation
+     - 1
+   * - extrapolation into the item register
+     - 1
    * - gather
      - 2
    * - arbitration
@@ -372,6 +377,9 @@ run.
      - 2
    * - total, against 20
      - 16
+
+The testbench measures 17 cycles from the last input beat of a band to its
+first output beat, against the bound of 22.
 
 Clocks, resets and modes
 ------------------------

@@ -1,0 +1,116 @@
+# SXE build
+
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   ?= 8
+DESIGN_JSON ?= design.json
+FLOW_WORK   ?= build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sxe/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/sxe/base
+FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/sxe/base
+
+# The platform rewrites DONT_USE_CELLS after the design settings are read, so
+# the list travels on the command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	SXE_DESIGN_JSON=$(DESIGN_JSON) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: all synth floorplan gpl place check-gpl floorplan-check place-timing picture clean-flow
+
+all: place
+
+# Flow stages
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+# Global placement only, with its gate, for CI
+gpl:
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory check-gpl
+
+place: gpl
+	$(ORFS) place
+
+# Checks
+
+# The gate's verdict is its last line, because ORFS's run target pipes the
+# session through tee and loses its exit status.
+check-gpl:
+	@for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=flow/check_gpl.tcl RUN_LOG_NAME_STEM=check_gpl_$$mode SXE_GATE_MODE=$$mode || exit 1; \
+		tail -n 1 $(FLOW_LOGS)/check_gpl_$$mode.log | grep -qx 'gpl check: PASS' || \
+			{ echo "gpl check failed in $$mode mode, see $(FLOW_LOGS)/check_gpl_$$mode.log"; exit 1; }; \
+	done
+
+# Judge the newest placed database: after detailed placement if that ran last,
+# else after global placement
+FLOORPLAN_DB ?= $(shell ls -t $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_3_place_gp.odb 2>/dev/null | head -n 1)
+
+floorplan-check:
+	@mkdir -p $(FLOW_REPORTS)
+	SXE_CHECK_DB=$(FLOORPLAN_DB) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+		-log $(FLOW_REPORTS)/check_floorplan.log scripts/check_floorplan.tcl
+	@tail -n 1 $(FLOW_REPORTS)/check_floorplan.log | grep -qx 'floorplan check: PASS' || \
+		{ echo "floorplan check failed, see $(FLOW_REPORTS)/check_floorplan.log"; exit 1; }
+
+place-timing:
+	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_256x34.lef
+
+picture:
+	$(ORFS) run RUN_SCRIPT=flow/layout_def.tcl RUN_LOG_NAME_STEM=layout_def
+	klayout -zz -r scripts/layout_picture.py -rd design=$(FLOW_RESULTS)/3_place.def \
+		-rd lefs="$(PICTURE_LEFS)" -rd out=$(FLOW_WORK)/sxe_place.png
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
+
+# Bench, model and test targets
+
+PYTHON        ?= python3
+SIGNOFF_CONFIG = signoff/sxe.toml
+PLACED_ODB     = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+.PHONY: ci model-test cases cases-check function field-unit-test early x-check
+
+# The landing checks, with a closing count
+ci:
+	scripts/ci.sh
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# Regenerate the bench cases from the reference model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+cases-check:
+	rm -rf build/cases-check
+	$(PYTHON) model/gen_cases.py --out build/cases-check > build/cases-check.log
+	diff -r tests/cases build/cases-check
+
+# Bench, coverage and mutants on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/function
+
+field-unit-test:
+	scripts/run_field_unit_tb.sh
+
+# Constraints and taps on the globally placed database
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(NUM_CORES) --out build/signoff/early
+
+x-check:
+	scripts/run_x_check.sh

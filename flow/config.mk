@@ -1,0 +1,89 @@
+# SXE flow settings for OpenROAD-flow-scripts
+
+# Design
+export PLATFORM        = asap7
+export DESIGN_NAME     = sxe
+export DESIGN_NICKNAME = sxe
+
+SXE_DESIGN_JSON ?= design.json
+SXE_SOURCE_ROOT := $(dir $(SXE_DESIGN_JSON))
+export VERILOG_FILES = $(addprefix $(SXE_SOURCE_ROOT),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SXE_DESIGN_JSON)))
+
+export SDC_FILE        = constraints/sxe_func.sdc
+export SXE_FUNC_SDC    = constraints/sxe_func.sdc
+export SXE_SHIFT_SDC   = constraints/sxe_shift.sdc
+export SXE_FLOW_DIR    = flow
+
+# Libraries
+export ASAP7_USE_VT    = RVT LVT SLVT
+SXE_MACRO_DIR          = $(FLOW_HOME)/platforms/asap7
+export ADDITIONAL_LEFS = $(SXE_MACRO_DIR)/lef/fakeram_256x128.lef \
+                         $(SXE_MACRO_DIR)/lef/fakeram7_256x34.lef
+export ADDITIONAL_LIBS = $(SXE_MACRO_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(SXE_MACRO_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+# Corners
+# Synthesis maps at the slow corner. Later stages repair both corners, and the
+# typical-only SRAM views stand in both lists.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# DFFHQx4 has no scan twin, so it is kept out of mapping. The platform sets
+# DONT_USE_CELLS after this file is read, so the Makefile passes the list on the
+# command line.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS      = -noabc
+export ADDER_MAP_FILE  =
+export ABC_AREA        = 0
+export POST_SYNTH_TCL  = $(SXE_FLOW_DIR)/synth_check.tcl
+
+# Floorplan
+# The outline is derived from the synthesized netlist with scan flops, taps and
+# macros at 54% utilization, so CORE_UTILIZATION stays unset.
+export PRE_FLOORPLAN_TCL  = $(SXE_FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(SXE_FLOW_DIR)/scan_swap.tcl
+export SXE_UTILIZATION    = 0.54
+export SXE_ASPECT_RATIO   = 1.6
+
+# The core margin and the outline steps are multiples of both the row height
+# (0.27 um) and the M4 pitch (0.048 um), so that macros flush with a core edge
+# keep their pins on track.
+export SXE_CORE_MARGIN    = 2.16
+
+# Macros and pins
+# Each facing pair shares a 14 um channel for both pin walls and the bank
+# capture logic. The side halo keeps cells from under the via stacks that reach
+# the M4 pins (one every 0.288 um), which leaves 9.7 um of rows in a channel.
+# The top and bottom halo of four rows keeps the rails off the pinless edges.
+export MACRO_PLACEMENT_TCL  = $(SXE_FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(SXE_FLOW_DIR)/pins.tcl
+export SXE_CHANNEL_WIDTH    = 14.0
+export MACRO_ROWS_HALO_X    = 2.16
+export MACRO_ROWS_HALO_Y    = 1.08
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# Power grid
+export PDN_TCL = $(SXE_FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Placement
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# Chains are stitched after the first global placement, before the pins are
+# placed, so that each scan pin lands in the channel nearest its chain end.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SXE_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(SXE_FLOW_DIR)/global_place.tcl
+export POST_RESIZE_TCL        = $(SXE_FLOW_DIR)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL  = $(SXE_FLOW_DIR)/supply_connect.tcl
+export SXE_SCAN_CHAINS        = 32
+export SXE_SCAN_CHAIN_LIMIT   = 500

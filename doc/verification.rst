@@ -1,0 +1,131 @@
+Verification
+============
+
+The block is verified against a Python reference model that follows the
+specification bit for bit. The model's generator writes the stimulus and the
+expected output of every bench case into ``tests/cases``, and the
+self-checking testbench compares every output beat with them. The bench was
+written from the specification and the interface description, independently
+of the RTL.
+
+Reference model
+---------------
+
+``model/sxe_model.py`` computes both eyes' output of every band, and for each
+``LANES`` from 3 to 6 the arbitration cycles of every item, which give the
+expected stall and conflict counters. ``model/test_model.py`` holds
+hand-worked checks (rounding of negative motion, the tile weights, the
+history clamp, the band exit at 4080 and 240, the review case with two
+addresses in one bank) and rereads two cases from their files. A changed beat
+in a copy of the directed case was seen to fail it. ``make cases-check``
+regenerates every case and compares it with the committed files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 20 55
+
+   * - Case
+     - Bands
+     - Occluded pixels
+     - Purpose
+   * - ``workload``
+     - 4
+     - 8.98%
+     - the reference workload, a smooth scene with a few depth edges
+   * - ``conflicts``
+     - 2
+     - 51.8%
+     - field discontinuities, many conflicting items
+   * - ``edges``
+     - 4
+     - 40.6%
+     - band edges and frame corners, exits on all four sides, history clamp
+   * - ``directed``
+     - 1
+     - 1.8%
+     - the review's bank-conflict case and conflicts after every field read
+   * - ``frames``
+     - 3
+     - 18.6%
+     - one-band frames with their own fraction and threshold
+
+Testbench runs
+--------------
+
+Every run ends with ``BENCH PASS`` on the RTL at three lanes, in 34 s
+together under ``signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - full load, every beat, ``FIGURE pixels_per_cycle`` (2.1375), the
+       latency bound of 22 cycles in every band, counters
+   * - ``idle``
+     - clocks running with no input, nothing out, status and counters
+   * - ``partial``
+     - the workload scene with bands offered at half the full-load rate
+   * - ``conflicts``
+     - outputs, and the stall and conflict counters against the model
+   * - ``backpressure``
+     - random sink ``tready``, low for 1, 2, 3 and many cycles
+   * - ``registers``
+     - reset values, ``WSTRB``, ``SLVERR``, a write and a read of one
+       register in one cycle, ``BUILD``, counters
+   * - ``edges``
+     - the edges case
+   * - ``directed``
+     - the review's cases 1 and 7, pixel by pixel
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic at its minimum length, sources that run
+       on through it, realignment at the next ``tuser``
+   * - ``reset_ctl``
+     - ``ctl_rst_n`` alone in mid-traffic, an access in the first cycle after
+       it, the frame in flight completes
+   * - ``reset_both``
+     - both resets together from random input values, in each phase of a
+       ``ctl_clk`` cycle
+   * - ``config``
+     - a configuration write during a frame applies from the next frame
+
+The bench was seen to fail on 13 faults injected at the design's ports in a
+wrapper kept outside the repository, among them a flipped data bit, a lost
+beat under backpressure, missing ``tlast`` or ``tuser``, ``tready`` high in
+reset, wrong response codes, counters and status, and ten extra cycles of
+latency.
+
+The field unit has a bench of its own, ``tb/field_unit_tb.sv``, which
+``scripts/run_field_unit_tb.sh`` runs at ``LANES`` 3, 4, 5 and 6 with random
+stalls, including stalls in the cycle after a field read.
+
+Coverage and mutants
+--------------------
+
+``signoff`` measures line and branch coverage over the bench runs and draws
+mutants from the RTL. Both pass their bars at three lanes. Two mutants
+survive, and no test can catch either, because each removes a reset that
+changes no output:
+
+* The reset of the beat counter in ``sxe_stream_in`` (``taken``). Every
+  band's ``load_start`` reloads the counter before it is read.
+* The reset term in the clock-gate enable of one output FIFO entry. The
+  entry is data, and the FIFO's pointers, which are reset, decide whether it
+  is read.
+
+Four-state reset check
+----------------------
+
+``scripts/run_x_check.sh`` runs the RTL in Icarus from an unknown start,
+holds both resets for their minimum lengths, and demands that no control
+output is unknown in 400 cycles after them. A copy of the RTL in which
+``bvalid`` kept its value in reset was seen to fail it.
+
+Not yet run
+-----------
+
+The scan shift simulation, the power ratios and the clock measurement need
+the routed layout and are not run yet. Counters are not tested across their
+wrap, and input ``tready`` is not checked for single-cycle drops.

@@ -1,0 +1,62 @@
+# SXE frame extrapolation engine
+
+`sxe` is the stereo-shared frame extrapolation engine of a headset display
+SoC, hardened as one flat ASAP7 block for 1.0625 GHz (941 ps). It takes the
+rendered left-eye frame, the previous right-eye output and a motion and
+disparity field in bands of 16 by 256 pixels, and produces both eyes' frames
+for display time on two AXI4-Stream outputs. It holds three pixel lanes, nine
+single-port SRAM macros, explicit clock gates on every pipeline stage and full
+scan.
+
+![Placed layout, run r03](runs/r03_place.png)
+
+The design is **not signed off**. The RTL, bench and constraints pass the
+checks that CI runs, and the layout has reached detailed placement. The clock
+tree, routing, GDS and the whole sign-off run are the next work.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Sustained throughput, reference workload | at least 1.6 pixels a cycle | 2.14 | bench `workload`, signoff `bench` |
+| First output beat after a band's last input beat | at most 22 cycles | 17 | bench `workload` |
+| Standard cells | about 50,000 (sign-off ceiling 150,000 synthesized) | 66,488 synthesized, 71,181 placed | r01, r03 |
+| Setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | no violation | -121.8 ps at placement, ideal clocks | r03 |
+| Hold at FF, 8 ps uncertainty | no violation | not yet measured after the clock tree | |
+| Clock insertion delay | at most 350 ps (`clk`), 420 ps (`ctl_clk`) | no clock tree yet | |
+| Utilization at the start | 54% | 54.1% placed, core 248.40 by 155.52 um | r03 |
+| SLVT share of cells | at most 28% | 11.3% placed | r03 |
+| Flops behind clock gates | at least 90% | 98% in synthesis | r01 |
+| Scan chains | at most 500 flops each | 32 chains, longest 238 | r03 |
+| Static IR drop | at most 3% a rail | not yet measured | |
+| Idle and partial-load power | at most 15% and 60% of full load | not yet measured | |
+| Coverage, mutants | 90% lines and branches, mutant bars | passed | signoff `coverage`, `mutants` |
+
+## Tools
+
+You need the installed `signoff` command, which is the project's sign-off,
+and the tools it drives: OpenROAD-flow-scripts with the ASAP7 platform
+(`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD, Verilator and Icarus
+Verilog, and Python 3 with NumPy and pytest.
+
+## Commands
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | the landing checks: model tests, case regeneration, bench, coverage and mutants through `signoff`, the field unit bench, the flow through global placement with its gate, `signoff --early`, the floorplan check and the four-state reset check |
+| `make function` | `signoff run signoff/sxe.toml --only lock,design,bench,coverage,mutants` |
+| `make place` | synthesis, floorplan, scan, power grid and placement under `build/flow` |
+| `make cases` | regenerate `tests/cases` from the reference model |
+
+CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
+
+## Documents
+
+- `doc/specification.rst`: the function, phases, stall loop, resets, clocks
+  and physical targets.
+- `doc/interface.rst`: ports, registers and the outcome wherever requests meet.
+- `doc/integration.rst`: clocks, resets, budgets, edges, power and SRAM views
+  for chip integration.
+- `doc/design_review.rst`: the review table and the test or run behind each
+  finding.
+- `runs/index.rst`: every run that decided something.

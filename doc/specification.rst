@@ -357,6 +357,8 @@ lets a single buffer column a tile row keep up with the window at six lanes.
      - Cycles
    * - field read and capture
      - 2
+   * - tile and weight select
+     - 1
    * - horizontal interpolation, upper and lower tile row
      - 2
    * - vertical interpolation
@@ -376,10 +378,10 @@ lets a single buffer column a tile row keep up with the window at six lanes.
    * - packing and output register
      - 2
    * - total, against 20
-     - 16
+     - 17
 
-The testbench measures 17 cycles from the last input beat of a band to its
-first output beat, against the bound of 22.
+The testbench measures 20 cycles from the last input beat of a band to its
+first output beat at three lanes (18 at four), against the bound of 22.
 
 Clocks, resets and modes
 ------------------------

@@ -52,7 +52,7 @@ regenerates every case and compares it with the committed files.
 Testbench runs
 --------------
 
-Every run ends with ``BENCH PASS`` on the RTL at three lanes, in 34 s
+Every run ends with ``BENCH PASS`` on the RTL at three lanes, in 37 s
 together under ``signoff``.
 
 .. list-table::
@@ -62,7 +62,7 @@ together under ``signoff``.
    * - Run
      - What it checks
    * - ``workload``
-     - full load, every beat, ``FIGURE pixels_per_cycle`` (2.1375), the
+     - full load, every beat, ``FIGURE pixels_per_cycle`` (2.137), the
        latency bound of 22 cycles in every band, counters
    * - ``idle``
      - clocks running with no input, nothing out, status and counters

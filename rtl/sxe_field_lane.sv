@@ -5,10 +5,12 @@ module sxe_field_lane
 #(
   parameter int LANE = 0
 ) (
+  input  logic                            select_clk,
   input  logic                            top_clk,
   input  logic                            bottom_clk,
   input  logic                            vertical_clk,
   input  logic                            output_clk,
+  input  logic                            fraction_clk,
   input  logic [2:0][TILE_BITS-1:0]       tiles,
   input  logic [2:0]                      column_phase,
   input  logic [2:0]                      row_phase,
@@ -21,8 +23,9 @@ module sxe_field_lane
   logic [3:0]                 position;
   logic [TILE_BITS-1:0]       left_tile;
   logic [TILE_BITS-1:0]       right_tile;
-  logic [3:0]                 left_weight;
-  logic [3:0]                 right_weight;
+  logic [2:0]                 column_offset_x;
+  logic [2:0]                 column_offset_y;
+  logic [2:0]                 column_offset_disp;
   logic signed [15:0]         horizontal_x;
   logic signed [15:0]         horizontal_y;
   logic [13:0]                horizontal_disp;
@@ -32,8 +35,9 @@ module sxe_field_lane
   logic signed [15:0]         bottom_x;
   logic signed [15:0]         bottom_y;
   logic [13:0]                bottom_disp;
-  logic [3:0]                 upper_weight;
-  logic [3:0]                 lower_weight;
+  logic [2:0]                 row_offset_x;
+  logic [2:0]                 row_offset_y;
+  logic [2:0]                 row_offset_disp;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [19:0]         vertical_sum_x;
   logic signed [19:0]         vertical_sum_y;
@@ -44,24 +48,60 @@ module sxe_field_lane
   logic signed [11:0]         vertical_x;
   logic signed [11:0]         vertical_y;
   logic [DISP_BITS-1:0]       vertical_disp;
+  logic [FRACTION_BITS-1:0]   scale_x;
+  logic [FRACTION_BITS-1:0]   scale_y;
 
-  // Place the lane in the window
+  // Blend two values with the weights 15 - 2 * p and 2 * p + 1. Each bit of p
+  // moves weight from the first value to the second, so the blend adds one of
+  // the two values for each bit and needs no multiplier.
+  function automatic logic signed [19:0] blend(
+    logic signed [19:0] first,
+    logic signed [19:0] second,
+    logic        [2:0]  p
+  );
+    return first + second
+         + ((p[0] ? second : first) <<< 1)
+         + ((p[1] ? second : first) <<< 2)
+         + ((p[2] ? second : first) <<< 3);
+  endfunction
+
+  // Multiply as one sum of shifted terms, which maps to a shallower tree
+  // than the multiplier that synthesis infers.
+  function automatic logic signed [19:0] product(
+    logic signed [11:0]              value,
+    logic        [FRACTION_BITS-1:0] factor
+  );
+    return (factor[0] ? 20'(value) : 20'sd0)
+         + (factor[1] ? 20'(value) <<< 1 : 20'sd0)
+         + (factor[2] ? 20'(value) <<< 2 : 20'sd0)
+         + (factor[3] ? 20'(value) <<< 3 : 20'sd0)
+         + (factor[4] ? 20'(value) <<< 4 : 20'sd0)
+         + (factor[5] ? 20'(value) <<< 5 : 20'sd0)
+         + (factor[6] ? 20'(value) <<< 6 : 20'sd0)
+         + (factor[7] ? 20'(value) <<< 7 : 20'sd0);
+  endfunction
+
+  // Select the lane's tiles. wx is 2 * ((x + 4) & 7) + 1, so the column
+  // offset within the tile gives both weights.
   assign position = {1'b0, column_phase} + 4'(LANE);
-  assign left_tile = position[3] ? tiles[1] : tiles[0];
-  assign right_tile = position[3] ? tiles[2] : tiles[1];
 
-  // Weigh by distance to the tile centres. wx is 2 * ((x + 4) & 7) + 1, so
-  // 16 - wx is the same with the offset bits inverted.
-  assign right_weight = {position[2:0], 1'b1};
-  assign left_weight = {~position[2:0], 1'b1};
+  always_ff @(posedge select_clk) begin
+    left_tile <= position[3] ? tiles[1] : tiles[0];
+    right_tile <= position[3] ? tiles[2] : tiles[1];
+  end
+
+  // Each weight bit selects a whole operand, so every component takes its
+  // own copy of the offsets. Synthesis would otherwise merge the copies.
+  (* keep *) always_ff @(posedge select_clk) begin
+    column_offset_x <= position[2:0];
+    column_offset_y <= position[2:0];
+    column_offset_disp <= position[2:0];
+  end
 
   // Blend one tile row horizontally
-  assign horizontal_x = 16'(signed'({1'b0, left_weight})) * 16'(signed'(left_tile[11:0]))
-                      + 16'(signed'({1'b0, right_weight})) * 16'(signed'(right_tile[11:0]));
-  assign horizontal_y = 16'(signed'({1'b0, left_weight})) * 16'(signed'(left_tile[23:12]))
-                      + 16'(signed'({1'b0, right_weight})) * 16'(signed'(right_tile[23:12]));
-  assign horizontal_disp = 14'(left_weight) * 14'(left_tile[33:24])
-                         + 14'(right_weight) * 14'(right_tile[33:24]);
+  assign horizontal_x = 16'(blend(20'(signed'(left_tile[11:0])), 20'(signed'(right_tile[11:0])), column_offset_x));
+  assign horizontal_y = 16'(blend(20'(signed'(left_tile[23:12])), 20'(signed'(right_tile[23:12])), column_offset_y));
+  assign horizontal_disp = 14'(blend(20'(left_tile[33:24]), 20'(right_tile[33:24]), column_offset_disp));
 
   always_ff @(posedge top_clk) begin
     top_x <= horizontal_x;
@@ -75,19 +115,17 @@ module sxe_field_lane
     bottom_disp <= horizontal_disp;
   end
 
-  // Blend the two rows and round
-  assign lower_weight = {row_phase, 1'b1};
-  assign upper_weight = {~row_phase, 1'b1};
+  // Copy the row phase for each component
+  (* keep *) always_ff @(posedge bottom_clk) begin
+    row_offset_x <= row_phase;
+    row_offset_y <= row_phase;
+    row_offset_disp <= row_phase;
+  end
 
-  assign vertical_sum_x = 20'(signed'({1'b0, upper_weight})) * 20'(top_x)
-                        + 20'(signed'({1'b0, lower_weight})) * 20'(bottom_x)
-                        + 20'sd128;
-  assign vertical_sum_y = 20'(signed'({1'b0, upper_weight})) * 20'(top_y)
-                        + 20'(signed'({1'b0, lower_weight})) * 20'(bottom_y)
-                        + 20'sd128;
-  assign vertical_sum_disp = 18'(upper_weight) * 18'(top_disp)
-                           + 18'(lower_weight) * 18'(bottom_disp)
-                           + 18'd128;
+  // Blend the two rows and round
+  assign vertical_sum_x = blend(20'(top_x), 20'(bottom_x), row_offset_x) + 20'sd128;
+  assign vertical_sum_y = blend(20'(top_y), 20'(bottom_y), row_offset_y) + 20'sd128;
+  assign vertical_sum_disp = 18'(blend(20'(top_disp), 20'(bottom_disp), row_offset_disp)) + 18'd128;
 
   always_ff @(posedge vertical_clk) begin
     vertical_x <= vertical_sum_x[19:8];
@@ -95,9 +133,15 @@ module sxe_field_lane
     vertical_disp <= vertical_sum_disp[17:8];
   end
 
+  // Copy the fraction for the band
+  (* keep *) always_ff @(posedge fraction_clk) begin
+    scale_x <= fraction;
+    scale_y <= fraction;
+  end
+
   // Scale motion to display time and round
-  assign scaled_x = 20'(vertical_x) * 20'(signed'({1'b0, fraction})) + 20'sd128;
-  assign scaled_y = 20'(vertical_y) * 20'(signed'({1'b0, fraction})) + 20'sd128;
+  assign scaled_x = product(vertical_x, scale_x) + 20'sd128;
+  assign scaled_y = product(vertical_y, scale_y) + 20'sd128;
 
   always_ff @(posedge output_clk) begin
     motion_x <= scaled_x[19:8];

@@ -50,6 +50,7 @@ module sxe_field_unit
   logic                             processing;
   logic [1:0]                       consume;
   logic                             phase;
+  logic [2:0]                       window_phase;
   logic [GROUP_BITS-1:0]            group;
   logic [3:0]                       row;
   logic [2:0]                       column_phase;
@@ -57,14 +58,21 @@ module sxe_field_unit
   logic                             row_end;
   logic [2:0]                       next_phase;
   logic                             next_advance;
+  logic                             select_clk;
   logic                             group_clk;
   logic                             top_clk;
+  logic                             bottom_clk;
   logic                             vertical_clk;
   logic                             output_clk;
+  logic                             fraction_clk;
+  logic                             select_upper;
+  logic                             select_lower;
+  logic [3:0]                       select_row;
+  logic [GROUP_BITS-1:0]            select_group;
+  logic [2:0]                       row_phase;
   logic                             horizontal_valid;
   logic [3:0]                       horizontal_row;
   logic [GROUP_BITS-1:0]            horizontal_group;
-  logic [2:0]                       row_phase;
   logic                             vertical_valid;
   logic [3:0]                       vertical_row;
   logic [GROUP_BITS-1:0]            vertical_group;
@@ -107,7 +115,7 @@ module sxe_field_unit
     .consume      (consume),
     .advance      (advance),
     .row_end      (row_end),
-    .phase        (phase),
+    .phase        (window_phase),
     .ready        (window_ready),
     .tiles        (tiles)
   );
@@ -119,14 +127,36 @@ module sxe_field_unit
   assign consume[0] = ~stall & processing & ~phase & window_ready[0];
   assign consume[1] = ~stall & processing & phase & window_ready[1];
 
-  always_ff @(posedge clk) begin
+  // Toggle the phase with every consumed row. The lanes register the row's
+  // tiles on the same clock, so that the blend starts from flops.
+  sxe_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      ((consume != 2'b00) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     if (reset) begin
       phase <= 1'b0;
-    end else if (consume != 2'b00) begin
+    end else begin
       phase <= ~phase;
     end
   end
 
+  // Give each window column a phase copy of its own, so that no flop drives
+  // the tile select of every bit. Synthesis would otherwise merge the copies.
+  for (genvar column = 0; column < 3; column++) begin : g_phase
+    (* keep *) always_ff @(posedge select_clk) begin
+      if (reset) begin
+        window_phase[column] <= 1'b0;
+      end else begin
+        window_phase[column] <= ~window_phase[column];
+      end
+    end
+  end
+
+  // Run from the start of the band to its last group
   always_ff @(posedge clk) begin
     if (reset) begin
       running <= 1'b0;
@@ -172,13 +202,19 @@ module sxe_field_unit
     end
   end
 
-  // Gate the other interpolation stages. The lower-row stage shares the
-  // group clock.
+  // Gate the interpolation stages
   sxe_clock_gate u_top_gate (
     .clk         (clk),
-    .enable      (consume[0] | reset),
+    .enable      ((select_upper & ~stall) | reset),
     .test_enable (scan_en),
     .gated_clk   (top_clk)
+  );
+
+  sxe_clock_gate u_bottom_gate (
+    .clk         (clk),
+    .enable      ((select_lower & ~stall) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (bottom_clk)
   );
 
   sxe_clock_gate u_vertical_gate (
@@ -195,13 +231,26 @@ module sxe_field_unit
     .gated_clk   (output_clk)
   );
 
+  // Copy the fraction at the start of each band
+  sxe_clock_gate u_fraction_gate (
+    .clk         (clk),
+    .enable      (process_start | reset),
+    .test_enable (scan_en),
+    .gated_clk   (fraction_clk)
+  );
+
   // Carry the group position along the stages
   always_ff @(posedge group_clk) begin
-    horizontal_row <= row;
-    horizontal_group <= group;
+    select_row <= row;
+    select_group <= group;
   end
 
-  assign row_phase = 3'(horizontal_row + 4'd4);
+  assign row_phase = 3'(select_row + 4'd4);
+
+  always_ff @(posedge bottom_clk) begin
+    horizontal_row <= select_row;
+    horizontal_group <= select_group;
+  end
 
   always_ff @(posedge vertical_clk) begin
     vertical_row <= horizontal_row;
@@ -213,12 +262,17 @@ module sxe_field_unit
     item_group <= vertical_group;
   end
 
+  // Track the valid stages
   always_ff @(posedge clk) begin
     if (reset) begin
+      select_upper <= 1'b0;
+      select_lower <= 1'b0;
       horizontal_valid <= 1'b0;
       vertical_valid <= 1'b0;
     end else if (!stall) begin
-      horizontal_valid <= consume[1];
+      select_upper <= consume[0];
+      select_lower <= consume[1];
+      horizontal_valid <= select_lower;
       vertical_valid <= horizontal_valid;
     end
   end
@@ -250,10 +304,12 @@ module sxe_field_unit
     sxe_field_lane #(
       .LANE (lane)
     ) u_lane (
+      .select_clk   (select_clk),
       .top_clk      (top_clk),
-      .bottom_clk   (group_clk),
+      .bottom_clk   (bottom_clk),
       .vertical_clk (vertical_clk),
       .output_clk   (output_clk),
+      .fraction_clk (fraction_clk),
       .tiles        (tiles),
       .column_phase (column_phase),
       .row_phase    (row_phase),

@@ -15,7 +15,7 @@ module sxe_field_window
   input  logic [1:0]                 consume,
   input  logic                       advance,
   input  logic                       row_end,
-  input  logic                       phase,
+  input  logic [2:0]                 phase,
   output logic [1:0]                 ready,
   output logic [2:0][TILE_BITS-1:0]  tiles
 );
@@ -109,8 +109,10 @@ module sxe_field_window
     assign window[half] = columns;
   end
 
-  // Present the tile row of the current phase
-  assign tiles = phase ? window[1] : window[0];
+  // Present the tile row of the current phase, one phase copy a column
+  for (genvar column = 0; column < 3; column++) begin : g_column
+    assign tiles[column] = phase[column] ? window[1][column] : window[0][column];
+  end
 
   // Fetch columns 0 to 34 of each pixel row, upper tile first. Column 34
   // only fills the window slot past the last column that a lane reads, and

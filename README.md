@@ -19,7 +19,7 @@ tree, routing, GDS and the whole sign-off run are the next work.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Sustained throughput, reference workload | at least 1.6 pixels a cycle | 2.14 | bench `workload`, signoff `bench` |
-| First output beat after a band's last input beat | at most 22 cycles | 17 | bench `workload` |
+| First output beat after a band's last input beat | at most 22 cycles | 20 | bench `workload` |
 | Standard cells | about 50,000 (sign-off ceiling 150,000 synthesized) | 66,488 synthesized, 71,181 placed | r01, r03 |
 | Setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | no violation | -121.8 ps at placement, ideal clocks | r03 |
 | Hold at FF, 8 ps uncertainty | no violation | not yet measured after the clock tree | |

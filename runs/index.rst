@@ -40,3 +40,11 @@ the SRAM views are estimates, because those views are typical only.
      - not routed
      - not routed
      - 20,917
+   * - `r04 <r04_place.rst>`_ (three lanes, select stage)
+     - detailed placement
+     - -29.9
+     - -221
+     - -7.8
+     - not routed
+     - not routed
+     - 20,130

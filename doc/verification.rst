@@ -123,9 +123,46 @@ holds both resets for their minimum lengths, and demands that no control
 output is unknown in 400 cycles after them. A copy of the RTL in which
 ``bvalid`` kept its value in reset was seen to fail it.
 
+Project measurements
+--------------------
+
+Three scripts measure what ``signoff`` does not. Each takes a database (and,
+for power, a SPEF), fails when it cannot read something or a figure misses
+its target, and was seen to fail once on a bad input. The figures below are
+from the placed database of run r03, before any clock tree, so the power
+figures rest on a placement estimate of the wires and leave out the clock
+tree's buffers. They are measured again on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Script
+     - Figure on the placed database
+     - Seen to fail on
+   * - ``scripts/scan_check.sh``
+     - 32 of 32 chains shift as traced, lengths 122 to 238, the 122
+       ``ctl_clk`` flops alone in their chain
+     - a netlist with one scan input reconnected to another chain
+   * - ``scripts/cell_check.sh``
+     - SLVT 11.3% of 71,181 cells, 98.3% of flops behind clock gates
+     - a database with 14,000 cells swapped to SLVT and 1,000 flops moved to
+       the clock port
+   * - ``scripts/power_check.sh``
+     - idle 3.2% and partial load 52.4% of full-load standard-cell power
+       (14.6 mW at the typical corner); sources valid in half the cycles at
+       random 78.8%, as information
+     - a design whose clock gates all open with the reset, giving idle at
+       118.6% of full load
+
+The scan shift simulation is two-state and tests only the shift, with both
+clocks in phase. The power runs are zero-delay, so glitches are not counted,
+and macro power is listed apart as an estimate from the typical-only SRAM
+views.
+
 Not yet run
 -----------
 
-The scan shift simulation, the power ratios and the clock measurement need
-the routed layout and are not run yet. Counters are not tested across their
-wrap, and input ``tready`` is not checked for single-cycle drops.
+The clock measurement and every figure of the routed layout. Counters are not
+tested across their wrap, and input ``tready`` is not checked for
+single-cycle drops.

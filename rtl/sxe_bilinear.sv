@@ -26,10 +26,10 @@ module sxe_bilinear
   logic [2:0] valid;
 
   // Gather the four taps from their banks
-  logic [3:0][PIXEL_BITS-1:0] tap;
-  logic [3:0]                 tap_fraction_x;
-  logic [3:0]                 tap_fraction_y;
-  logic                       tap_clk;
+  logic [3:0][PIXEL_BITS-1:0]    tap;
+  logic [CHANNELS-1:0][1:0][3:0] tap_fraction_x;
+  logic [3:0]                    tap_fraction_y;
+  logic                          tap_clk;
 
   sxe_clock_gate u_tap_gate (
     .clk         (clk),
@@ -43,8 +43,18 @@ module sxe_bilinear
     tap[1] <= pixel_second[{row_top, word_second}];
     tap[2] <= pixel_first[{row_bottom, word_first}];
     tap[3] <= pixel_second[{row_bottom, word_second}];
-    tap_fraction_x <= fraction_x;
     tap_fraction_y <= fraction_y;
+  end
+
+  // Keep one copy of the horizontal fraction for each channel and row.
+  // A single copy drove 60 select inputs through two buffers, about 100 ps
+  // ahead of the adder tree on the worst placed path.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_fraction_x
+    for (genvar r = 0; r < 2; r++) begin : g_copy
+      (* keep *) always_ff @(posedge tap_clk) begin
+        tap_fraction_x[c][r] <= fraction_x;
+      end
+    end
   end
 
   // Add three words into a sum word and a carry word
@@ -71,7 +81,7 @@ module sxe_bilinear
       assign right = tap[2 * r + 1][c * CHANNEL_BITS +: CHANNEL_BITS];
 
       for (genvar k = 0; k < 4; k++) begin : g_term
-        assign term[k] = (tap_fraction_x[k] ? 18'(right) : 18'(left)) << k;
+        assign term[k] = (tap_fraction_x[c][r][k] ? 18'(right) : 18'(left)) << k;
       end
 
       assign first = add_three(term[0], term[1], term[2]);
@@ -82,7 +92,7 @@ module sxe_bilinear
   end
 
   logic [CHANNELS-1:0][1:0][13:0] rows;
-  logic [3:0]                     row_fraction_y;
+  logic [CHANNELS-1:0][3:0]       row_fraction_y;
   logic                           row_clk;
 
   sxe_clock_gate u_row_gate (
@@ -94,7 +104,13 @@ module sxe_bilinear
 
   always_ff @(posedge row_clk) begin
     rows <= rows_next;
-    row_fraction_y <= tap_fraction_y;
+  end
+
+  // Keep one copy of the vertical fraction for each channel
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_fraction_y
+    (* keep *) always_ff @(posedge row_clk) begin
+      row_fraction_y[c] <= tap_fraction_y;
+    end
   end
 
   // Interpolate between the rows and round half up
@@ -109,7 +125,7 @@ module sxe_bilinear
     logic [1:0][17:0] fourth;
 
     for (genvar k = 0; k < 4; k++) begin : g_term
-      assign term[k] = (row_fraction_y[k] ? 18'(rows[c][1]) : 18'(rows[c][0])) << k;
+      assign term[k] = (row_fraction_y[c][k] ? 18'(rows[c][1]) : 18'(rows[c][0])) << k;
     end
 
     assign first = add_three(term[0], term[1], term[2]);

@@ -73,6 +73,16 @@ module sxe_gather
   assign disp_high_next = {1'b0, item_disp} + {1'b0, threshold};
   assign disp_low_next = {1'b0, item_disp} - {1'b0, threshold};
 
+  // Decode the tile of the left sample a stage early
+  // The lookup is a 64-way select of ten bits. Its select inputs came straight
+  // from the position register and fanned out to several hundred gates.
+  logic [63:0] tile_select_next;
+
+  always_comb begin
+    tile_select_next = '0;
+    tile_select_next[{sample_y_next[7], sample_x_next[11:7]}] = 1'b1;
+  end
+
   // Register the positions
   logic               position_valid;
   logic               position_right;
@@ -82,6 +92,7 @@ module sxe_gather
   logic [7:0]         history_y;
   logic [10:0]        disp_high;
   logic signed [10:0] disp_low;
+  logic [63:0]        tile_select;
   logic               position_clk;
 
   sxe_clock_gate u_position_gate (
@@ -99,6 +110,7 @@ module sxe_gather
     history_y <= history_y_next;
     disp_high <= disp_high_next;
     disp_low <= disp_low_next;
+    tile_select <= tile_select_next;
   end
 
   // Test the left sample against the band
@@ -111,7 +123,13 @@ module sxe_gather
   logic                 mismatch;
   logic                 flag;
 
-  assign sampled_disp = disp_copy[{sample_y[7], sample_x[11:7]}];
+  always_comb begin
+    sampled_disp = '0;
+    for (int t = 0; t < 64; t++) begin
+      sampled_disp = sampled_disp | (tile_select[t] ? disp_copy[t] : '0);
+    end
+  end
+
   assign mismatch = {1'b0, sampled_disp} > disp_high | signed'({1'b0, sampled_disp}) < disp_low;
   assign flag = leaves | position_right & mismatch;
 

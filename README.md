@@ -8,7 +8,7 @@ for display time on two AXI4-Stream outputs. It holds three pixel lanes, nine
 single-port SRAM macros, explicit clock gates on every pipeline stage and full
 scan.
 
-![Placed layout, run r04](runs/r04_place.png)
+![Placed layout, run r07](runs/r07_place.png)
 
 The design is **not signed off**. The RTL, bench and constraints pass the
 checks that CI runs, and the layout has reached detailed placement. The clock
@@ -20,14 +20,14 @@ tree, routing, GDS and the whole sign-off run are the next work.
 | --- | --- | --- | --- |
 | Sustained throughput, reference workload | at least 1.6 pixels a cycle | 2.14 | bench `workload`, signoff `bench` |
 | First output beat after a band's last input beat | at most 22 cycles | 20 | bench `workload` |
-| Standard cells | about 50,000 (sign-off ceiling 150,000 synthesized) | 61,905 synthesized, 61,978 placed | r04 |
-| Setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | no violation | -29.9 ps at placement, ideal clocks | r04 |
+| Standard cells | about 50,000 (sign-off ceiling 150,000 synthesized) | 60,331 synthesized, 60,369 placed | r07 |
+| Setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | no violation | -0.2 ps at placement with ideal clocks | r07 |
 | Hold at FF, 8 ps uncertainty | no violation | not yet measured after the clock tree | |
 | Clock insertion delay | at most 350 ps (`clk`), 420 ps (`ctl_clk`) | no clock tree yet | |
-| Utilization at the start | 54% | 53.3% placed, core 246.24 by 153.36 um | r04 |
-| SLVT share of cells | at most 28% | 9.7% placed | r04 |
+| Utilization at the start | 54% | 53.3% placed, core 246.24 by 153.36 um | r07 |
+| SLVT share of cells | at most 28% | 9.4% placed | r07 |
 | Flops behind clock gates | at least 90% | 98% in synthesis | r01 |
-| Scan chains | at most 500 flops each | 32 chains, longest 248 | r04 |
+| Scan chains | at most 500 flops each | 32 chains, longest 260 | r07 |
 | Static IR drop | at most 3% a rail | not yet measured | |
 | Idle and partial-load power | at most 15% and 60% of full load | not yet measured | |
 | Coverage, mutants | 90% lines and branches, mutant bars | passed | signoff `coverage`, `mutants` |

@@ -12,14 +12,14 @@ FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/sxe/base
 # the list travels on the command line. DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = scripts/restamp.sh && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) \
 	SXE_DESIGN_JSON=$(DESIGN_JSON) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan gpl place check-gpl floorplan-check place-timing picture clean-flow
+.PHONY: all synth floorplan gpl place cts route final views clock-report signoff check-gpl floorplan-check place-timing picture clean-flow
 
 all: place
 
@@ -38,6 +38,65 @@ gpl:
 
 place: gpl
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+# Fill, final database, DEF, netlist, parasitics and GDS
+final: route
+	$(ORFS) finish
+
+# Hand-off views
+VIEWS = build/views
+
+views: final
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner SXE_VIEWS=$(VIEWS) || exit 1; \
+		tail -n 1 $(FLOW_LOGS)/views_$$corner.log | grep -qx "views: $$corner done" || \
+			{ echo "views failed at the $$corner corner, see $(FLOW_LOGS)/views_$$corner.log"; exit 1; }; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/sxe.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/sxe.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/sxe.spef
+	cp constraints/sxe_func.sdc constraints/sxe_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
+
+# Clock insertion and skew on the final layout, each mode at each corner
+CLOCK_CAPS ?= clk 350 ctl_clk 420
+
+clock-report:
+	@status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			$(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$${mode}_$$corner \
+				CORNERS=$$corner SXE_CLOCK_MODE=$$mode SXE_CLOCK_CAPS="$(CLOCK_CAPS)" \
+				SXE_CLOCK_DB=$(FLOW_RESULTS)/6_final.odb SXE_CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+				| grep '^clock report:\|^FAIL'; \
+			tail -n 1 $(FLOW_LOGS)/clock_report_$${mode}_$$corner.log | grep -qx 'clock report: PASS' || status=1; \
+		done; \
+	done; \
+	[ $$status -eq 0 ] || echo "clock report failed, see $(FLOW_LOGS)/clock_report_*.log"; \
+	exit $$status
+
+# Rebuild from the sources through GDS and judge the result. Every step runs,
+# and the target fails if any of them failed.
+signoff:
+	rm -rf $(FLOW_WORK)
+	$(MAKE) --no-print-directory final FLOW_WORK=$(FLOW_WORK)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) -j $(NUM_CORES) --out build/signoff/sxe || status=1; \
+	$(MAKE) --no-print-directory clock-report FLOW_WORK=$(FLOW_WORK) || status=1; \
+	$(MAKE) --no-print-directory x-check || status=1; \
+	$(MAKE) --no-print-directory scan-check FLOW_WORK=$(FLOW_WORK) || status=1; \
+	$(MAKE) --no-print-directory cell-check FLOW_WORK=$(FLOW_WORK) || status=1; \
+	$(MAKE) --no-print-directory power-check FLOW_WORK=$(FLOW_WORK) || status=1; \
+	$(MAKE) --no-print-directory floorplan-check FLOW_WORK=$(FLOW_WORK) || status=1; \
+	[ $$status -eq 0 ] && echo "make signoff: PASS" || echo "make signoff: FAIL"; \
+	exit $$status
 
 # Checks
 
@@ -114,3 +173,21 @@ early:
 
 x-check:
 	scripts/run_x_check.sh
+
+# Project measurements
+
+# Judge the final layout once it exists, else the placed database. Without a
+# SPEF the power figures rest on a placement estimate.
+MEASURE_DB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
+POWER_SPEF ?= $(wildcard $(FLOW_RESULTS)/6_final.spef)
+
+.PHONY: scan-check cell-check power-check
+
+scan-check:
+	scripts/scan_check.sh $(MEASURE_DB) build/measure/scan
+
+cell-check:
+	scripts/cell_check.sh $(MEASURE_DB)
+
+power-check:
+	scripts/power_check.sh $(MEASURE_DB) "$(POWER_SPEF)" build/measure/power

@@ -87,3 +87,42 @@ export POST_RESIZE_TCL        = $(SXE_FLOW_DIR)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL  = $(SXE_FLOW_DIR)/supply_connect.tcl
 export SXE_SCAN_CHAINS        = 32
 export SXE_SCAN_CHAIN_LIMIT   = 500
+
+# Clock tree
+# Timing repair after the tree runs in the hook, once the functional
+# constraints have been read again with the built tree, so that the port
+# budgets count from the registers' mean clock arrival.
+export PRE_CTS_TCL            = $(SXE_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(SXE_FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The gates count as macro sinks for the tree builder, and its default
+# clustering of four gates at up to 168 um gave them long, deep branches.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx24_ASAP7_75t_R \
+                                -macro_clustering_size 16 -macro_clustering_max_diameter 80
+export SXE_CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_R
+export SXE_CLOCK_WIRE_LAYER   = M5
+export SXE_STALL_PATTERN      = u_lanes.u_arbiter.stall*
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# Skip the stock metrics reports. Once the tree is built, scan_en reaches the
+# clock gates ahead of the port budgets' reference pins, where report_checks
+# -from can run without end. The hooks print slack at both corners instead.
+export SKIP_REPORT_METRICS    = 1
+
+# Global and detailed routing
+export POST_GLOBAL_ROUTE_TCL  = $(SXE_FLOW_DIR)/global_route_report.tcl
+
+# The kit's LEFs carry no antenna rules, so antenna repair has nothing to
+# mend. Each antenna check still took 12 minutes at global route, and the
+# detailed-route stage would run three of them.
+export SKIP_ANTENNA_REPAIR           = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+
+# Final report and views
+# The platform gives M8 and M9 no resistance, which stops the final IR
+# report (PSM-0021), so the hook sets them from the extraction rules.
+export PRE_FINAL_REPORT_TCL   = $(SXE_FLOW_DIR)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL  = $(SXE_FLOW_DIR)/final_timing.tcl
+export GDS_ALLOW_EMPTY        = fakeram.*

@@ -16,6 +16,7 @@ the SRAM views are estimates, because those views are typical only.
      - Overflow
      - DRC
      - Area (um2)
+     - Cells
    * - `r01 <r01_lanes.rst>`_ (four and three lanes)
      - synthesis
      -
@@ -24,6 +25,7 @@ the SRAM views are estimates, because those views are typical only.
      -
      -
      - 21,296 and 19,531
+     - 81,416 and 66,488
    * - `r02 <r02_place_lanes4.rst>`_ (four lanes)
      - detailed placement
      - -114.8
@@ -32,6 +34,7 @@ the SRAM views are estimates, because those views are typical only.
      - not routed
      - not routed
      - 22,762
+     - 85,740
    * - `r03 <r03_place.rst>`_ (three lanes)
      - detailed placement
      - -121.8
@@ -40,7 +43,8 @@ the SRAM views are estimates, because those views are typical only.
      - not routed
      - not routed
      - 20,917
-   * - `r04 <r04_place.rst>`_ (three lanes, select stage)
+     - 71,181
+   * - `r04 <r04_place.rst>`_ (field select stage)
      - detailed placement
      - -29.9
      - -221
@@ -48,3 +52,31 @@ the SRAM views are estimates, because those views are typical only.
      - not routed
      - not routed
      - 20,130
+     - 61,978
+   * - `r05 <r05_clock_tree.rst>`_ (at 68d6ce7, stopped)
+     - global route, in repair (slack after the tree)
+     - -227.2
+     - -41,238
+     - 12.7
+     - 0
+     - not routed
+     -
+     -
+   * - `r06 <r06_route.rst>`_ (at 484dce3)
+     - global route (slack after repair, propagated clocks)
+     - -58.7
+     - -484
+     - 1.4
+     - 0
+     - detailed route running
+     -
+     -
+   * - `r07 <r07_place.rst>`_ (fraction copies, tile decode)
+     - detailed placement
+     - -0.2
+     - -0.2
+     - -7.1
+     - not routed
+     - not routed
+     - 20,130
+     - 60,369

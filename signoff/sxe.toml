@@ -3,10 +3,14 @@ include = "signoff/sxe.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's work area; make signoff passes its own with -D flow=...
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/sxe/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sxe/base/6_final.odb"
-gds = "build/flow/results/asap7/sxe/base/6_final.gds"
+synth = "$flow/results/asap7/sxe/base/1_2_yosys.v"
+odb = "$flow/results/asap7/sxe/base/6_final.odb"
+gds = "$flow/results/asap7/sxe/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -46,6 +50,41 @@ reason = "bits 127:120 of an output beat are zero by definition"
 
 [power]
 mode = "func"
+
+# Bump sites on the M9 straps
+# Each rail has a bump every 54 um in both directions (five strap pitches), and
+# the VSS array sits 30.4 um east and 27 um south of the VDD array, so that
+# every 16 um pad spans two straps of its own rail. The block is fed at three
+# points on each strap under a pad, one pad to a line. Strap centres are
+# 6.86 + 10.8k um (VDD) and 4.86 + 10.8k um (VSS) from the die's west edge.
+sources.VDD = [
+  ["M9", 28.46, 34.00], ["M9", 28.46, 40.00], ["M9", 28.46, 46.00], ["M9", 39.26, 34.00], ["M9", 39.26, 40.00], ["M9", 39.26, 46.00],
+  ["M9", 82.46, 34.00], ["M9", 82.46, 40.00], ["M9", 82.46, 46.00], ["M9", 93.26, 34.00], ["M9", 93.26, 40.00], ["M9", 93.26, 46.00],
+  ["M9", 136.46, 34.00], ["M9", 136.46, 40.00], ["M9", 136.46, 46.00], ["M9", 147.26, 34.00], ["M9", 147.26, 40.00], ["M9", 147.26, 46.00],
+  ["M9", 190.46, 34.00], ["M9", 190.46, 40.00], ["M9", 190.46, 46.00], ["M9", 201.26, 34.00], ["M9", 201.26, 40.00], ["M9", 201.26, 46.00],
+  ["M9", 28.46, 88.00], ["M9", 28.46, 94.00], ["M9", 28.46, 100.00], ["M9", 39.26, 88.00], ["M9", 39.26, 94.00], ["M9", 39.26, 100.00],
+  ["M9", 82.46, 88.00], ["M9", 82.46, 94.00], ["M9", 82.46, 100.00], ["M9", 93.26, 88.00], ["M9", 93.26, 94.00], ["M9", 93.26, 100.00],
+  ["M9", 136.46, 88.00], ["M9", 136.46, 94.00], ["M9", 136.46, 100.00], ["M9", 147.26, 88.00], ["M9", 147.26, 94.00], ["M9", 147.26, 100.00],
+  ["M9", 190.46, 88.00], ["M9", 190.46, 94.00], ["M9", 190.46, 100.00], ["M9", 201.26, 88.00], ["M9", 201.26, 94.00], ["M9", 201.26, 100.00],
+  ["M9", 28.46, 142.00], ["M9", 28.46, 148.00], ["M9", 28.46, 154.00], ["M9", 39.26, 142.00], ["M9", 39.26, 148.00], ["M9", 39.26, 154.00],
+  ["M9", 82.46, 142.00], ["M9", 82.46, 148.00], ["M9", 82.46, 154.00], ["M9", 93.26, 142.00], ["M9", 93.26, 148.00], ["M9", 93.26, 154.00],
+  ["M9", 136.46, 142.00], ["M9", 136.46, 148.00], ["M9", 136.46, 154.00], ["M9", 147.26, 142.00], ["M9", 147.26, 148.00], ["M9", 147.26, 154.00],
+  ["M9", 190.46, 142.00], ["M9", 190.46, 148.00], ["M9", 190.46, 154.00], ["M9", 201.26, 142.00], ["M9", 201.26, 148.00], ["M9", 201.26, 154.00],
+]
+sources.VSS = [
+  ["M9", 58.86, 7.00], ["M9", 58.86, 13.00], ["M9", 58.86, 19.00], ["M9", 69.66, 7.00], ["M9", 69.66, 13.00], ["M9", 69.66, 19.00],
+  ["M9", 112.86, 7.00], ["M9", 112.86, 13.00], ["M9", 112.86, 19.00], ["M9", 123.66, 7.00], ["M9", 123.66, 13.00], ["M9", 123.66, 19.00],
+  ["M9", 166.86, 7.00], ["M9", 166.86, 13.00], ["M9", 166.86, 19.00], ["M9", 177.66, 7.00], ["M9", 177.66, 13.00], ["M9", 177.66, 19.00],
+  ["M9", 220.86, 7.00], ["M9", 220.86, 13.00], ["M9", 220.86, 19.00], ["M9", 231.66, 7.00], ["M9", 231.66, 13.00], ["M9", 231.66, 19.00],
+  ["M9", 58.86, 61.00], ["M9", 58.86, 67.00], ["M9", 58.86, 73.00], ["M9", 69.66, 61.00], ["M9", 69.66, 67.00], ["M9", 69.66, 73.00],
+  ["M9", 112.86, 61.00], ["M9", 112.86, 67.00], ["M9", 112.86, 73.00], ["M9", 123.66, 61.00], ["M9", 123.66, 67.00], ["M9", 123.66, 73.00],
+  ["M9", 166.86, 61.00], ["M9", 166.86, 67.00], ["M9", 166.86, 73.00], ["M9", 177.66, 61.00], ["M9", 177.66, 67.00], ["M9", 177.66, 73.00],
+  ["M9", 220.86, 61.00], ["M9", 220.86, 67.00], ["M9", 220.86, 73.00], ["M9", 231.66, 61.00], ["M9", 231.66, 67.00], ["M9", 231.66, 73.00],
+  ["M9", 58.86, 115.00], ["M9", 58.86, 121.00], ["M9", 58.86, 127.00], ["M9", 69.66, 115.00], ["M9", 69.66, 121.00], ["M9", 69.66, 127.00],
+  ["M9", 112.86, 115.00], ["M9", 112.86, 121.00], ["M9", 112.86, 127.00], ["M9", 123.66, 115.00], ["M9", 123.66, 121.00], ["M9", 123.66, 127.00],
+  ["M9", 166.86, 115.00], ["M9", 166.86, 121.00], ["M9", 166.86, 127.00], ["M9", 177.66, 115.00], ["M9", 177.66, 121.00], ["M9", 177.66, 127.00],
+  ["M9", 220.86, 115.00], ["M9", 220.86, 121.00], ["M9", 220.86, 127.00], ["M9", 231.66, 115.00], ["M9", 231.66, 121.00], ["M9", 231.66, 127.00],
+]
 
 # Budgets that the specification leaves to the constraints
 [[timing.port]]

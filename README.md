@@ -11,8 +11,10 @@ scan.
 ![Placed layout, run r07](runs/r07_place.png)
 
 The design is **not signed off**. The RTL, bench and constraints pass the
-checks that CI runs, and the layout has reached detailed placement. The clock
-tree, routing, GDS and the whole sign-off run are the next work.
+checks that CI runs, and the layout has reached global routing with no
+overflow (run r06). Clock insertion is well over its cap, detailed routing
+has not completed, and no whole `signoff` run has been made yet. The open
+items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -22,14 +24,15 @@ tree, routing, GDS and the whole sign-off run are the next work.
 | First output beat after a band's last input beat | at most 22 cycles | 20 | bench `workload` |
 | Standard cells | about 50,000 (sign-off ceiling 150,000 synthesized) | 60,331 synthesized, 60,369 placed | r07 |
 | Setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | no violation | -0.2 ps at placement with ideal clocks | r07 |
-| Hold at FF, 8 ps uncertainty | no violation | not yet measured after the clock tree | |
-| Clock insertion delay | at most 350 ps (`clk`), 420 ps (`ctl_clk`) | no clock tree yet | |
+| Setup after the clock tree and global route | no violation | -58.7 ps on the RTL before r07's fixes | r06 |
+| Hold at FF, 8 ps uncertainty | no violation | +1.4 ps after global route | r06 |
+| Clock insertion delay | at most 350 ps (`clk`), 420 ps (`ctl_clk`) | about 482 and 480 ps, placement wires (missed) | r06 |
 | Utilization at the start | 54% | 53.3% placed, core 246.24 by 153.36 um | r07 |
 | SLVT share of cells | at most 28% | 9.4% placed | r07 |
-| Flops behind clock gates | at least 90% | 98% in synthesis | r01 |
+| Flops behind clock gates | at least 90% | 98.3% placed | r03, `make cell-check` |
 | Scan chains | at most 500 flops each | 32 chains, longest 260 | r07 |
 | Static IR drop | at most 3% a rail | not yet measured | |
-| Idle and partial-load power | at most 15% and 60% of full load | not yet measured | |
+| Idle and partial-load power | at most 15% and 60% of full load | 3.2% and 52.4%, placement estimate without the clock tree | r03, `make power-check` |
 | Coverage, mutants | 90% lines and branches, mutant bars | passed | signoff `coverage`, `mutants` |
 
 ## Tools
@@ -46,6 +49,9 @@ Verilog, and Python 3 with NumPy and pytest.
 | `make ci` | the landing checks: model tests, case regeneration, bench, coverage and mutants through `signoff`, the field unit bench, the flow through global placement with its gate, `signoff --early`, the floorplan check and the four-state reset check |
 | `make function` | `signoff run signoff/sxe.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan, power grid and placement under `build/flow` |
+| `make final` | on through the clock tree, routing and GDS |
+| `make signoff` | rebuilds from the sources through GDS, runs the whole `signoff` and the project's own checks (hours, outside CI) |
+| `make scan-check`, `cell-check`, `power-check`, `clock-report` | the project's own measurements of what `signoff` does not judge |
 | `make cases` | regenerate `tests/cases` from the reference model |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.

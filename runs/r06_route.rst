@@ -98,3 +98,17 @@ the clock report (``make clock-report``, each mode at each corner), the
 views, and the whole sign-off run (``signoff run signoff/sxe.toml -D
 flow=build/flow-be2 -j 8 --out build/signoff/be``) follow in that order in
 the same work area, and their figures belong in this record.
+
+Detailed route
+--------------
+
+The detailed router's first pass left 21,069 violations, and the run was
+stopped 30% into the first repair pass, at 15,299 violations and 25 GB::
+
+  [INFO DRT-0199]   Number of violations = 21069.
+      Completing 30% with 15299 violations.
+      elapsed time = 00:08:06, memory = 25266.31 (MB).
+
+So this run has no routed database, GDS or sign-off figures. Its RTL also
+predates the filter and gather changes of run r07, so the next route starts
+from that RTL.

@@ -92,12 +92,8 @@ violations, which is the usual start on this kit::
 Not yet known
 -------------
 
-At the time of writing, detailed routing was in its later passes. Its
-violation count, fill, the final database, DEF, netlist, parasitics and GDS,
-the clock report (``make clock-report``, each mode at each corner), the
-views, and the whole sign-off run (``signoff run signoff/sxe.toml -D
-flow=build/flow-be2 -j 8 --out build/signoff/be``) follow in that order in
-the same work area, and their figures belong in this record.
+Fill, the final database, the clock report, the views and the whole sign-off
+run were to follow in the same work area, and none of them ran.
 
 Detailed route
 --------------

@@ -68,7 +68,7 @@ the SRAM views are estimates, because those views are typical only.
      - -484
      - 1.4
      - 0
-     - detailed route running
+     - stopped at 15,299
      -
      -
    * - `r07 <r07_place.rst>`_ (fraction copies, tile decode)
@@ -80,3 +80,21 @@ the SRAM views are estimates, because those views are typical only.
      - not routed
      - 20,130
      - 60,369
+   * - `r08 <r08_route.rst>`_ (r07 logic)
+     - global route (slack after repair, propagated clocks)
+     - -39.6
+     - -113
+     - -17.0
+     - 0
+     - detailed route running
+     -
+     -
+   * - `r09 <r09_clock_study.rst>`_ (clock tree study)
+     - clock tree, scratch
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -12,7 +12,7 @@ scan.
 
 The design is **not signed off**. The RTL, bench and constraints pass the
 checks that CI runs, and the layout has reached global routing with no
-overflow (run r06). Clock insertion is well over its cap, detailed routing
+overflow (run r08). Clock insertion is well over its cap, detailed routing
 has not completed, and no whole `signoff` run has been made yet. The open
 items stand in `signoff/pending`.
 
@@ -24,9 +24,9 @@ items stand in `signoff/pending`.
 | First output beat after a band's last input beat | at most 22 cycles | 20 | bench `workload` |
 | Standard cells | about 50,000 (sign-off ceiling 150,000 synthesized) | 60,331 synthesized, 60,369 placed | r07 |
 | Setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | no violation | -0.2 ps at placement with ideal clocks | r07 |
-| Setup after the clock tree and global route | no violation | -58.7 ps on the RTL before r07's fixes | r06 |
-| Hold at FF, 8 ps uncertainty | no violation | +1.4 ps after global route | r06 |
-| Clock insertion delay | at most 350 ps (`clk`), 420 ps (`ctl_clk`) | about 482 and 480 ps, placement wires (missed) | r06 |
+| Setup after the clock tree and global route | no violation | -39.6 ps at SS | r08 |
+| Hold at FF, 8 ps uncertainty | no violation | -17.0 ps after global route, on scan inputs | r08 |
+| Clock insertion delay | at most 350 ps (`clk`), 420 ps (`ctl_clk`) | about 498 and 512 ps, placement wires (missed) | r08, r09 |
 | Utilization at the start | 54% | 53.3% placed, core 246.24 by 153.36 um | r07 |
 | SLVT share of cells | at most 28% | 9.4% placed | r07 |
 | Flops behind clock gates | at least 90% | 98.3% placed | r03, `make cell-check` |

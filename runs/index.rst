@@ -86,7 +86,7 @@ the SRAM views are estimates, because those views are typical only.
      - -113
      - -17.0
      - 0
-     - detailed route running
+     - 23,146 after the first pass
      -
      -
    * - `r09 <r09_clock_study.rst>`_ (clock tree study)

@@ -61,6 +61,23 @@ repair at global route left at -18 ps.
 Detailed route
 --------------
 
-Detailed routing started at 05:05 and was still running when this record
-was written. Its first pass grew to 12,325 violations at 80%. No routed
-database, GDS or sign-off figure comes from this run yet.
+The detailed router's first pass ended with 23,146 violations after 30
+minutes on 8 threads (run r06: 21,069), and the first repair pass was at
+16,914 when this record was written, about 30 minutes a pass::
+
+  [INFO DRT-0199]   Number of violations = 23146.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  EOL                  0   1052      0    212      0    134      0     26      0      6      0      0
+  Metal Spacing      142    522      0   1374      0    458      0    177      0     44      0      4
+  Recheck             23   4333      0   2673      0    608      0     99      0     16      0      0
+  Short                0   1856     71    476     11    328     27    100      4     51      1      3
+  eolKeepOut           0   6291      0    753      0    585      0    135      0     27      0      0
+
+Two thirds of the markers are on M2 and M3, while global routing used only
+19.5% of the resources and M7 carries 2,816 um of 511,503 um of wire. The
+markers come from pin access in dense rows, not from a lack of tracks, so the
+next route should spread the densest logic (the filters and captures in the
+macro channels) with cell padding or a lower local density at placement, and
+check the global router's layer adjustments on M2 and M3 against the
+detailed router's use. The run did not finish in this session, so it gives
+no routed database, GDS or sign-off figure.

@@ -87,6 +87,9 @@ export POST_RESIZE_TCL        = $(SXE_FLOW_DIR)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL  = $(SXE_FLOW_DIR)/supply_connect.tcl
 export SXE_SCAN_CHAINS        = 32
 export SXE_SCAN_CHAIN_LIMIT   = 500
+# scan_en tree, from the leaves up: a BUFx6f for each 48 pins, a BUFx12f for
+# each 12 leaves and one for each 4 branches
+export SXE_SCAN_ENABLE_LEVELS = {BUFx6f_ASAP7_75t_R 48} {BUFx12f_ASAP7_75t_R 12} {BUFx12f_ASAP7_75t_R 4}
 
 # Clock tree
 # Timing repair after the tree runs in the hook, once the functional
@@ -95,12 +98,17 @@ export SXE_SCAN_CHAIN_LIMIT   = 500
 export PRE_CTS_TCL            = $(SXE_FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(SXE_FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The gates count as macro sinks for the tree builder, and its default
-# clustering of four gates at up to 168 um gave them long, deep branches.
+# The tree is built of SLVT buffers and the clock gates are swapped to
+# ICGx4 SLVT before it, since the RVT tree of run r08 put the registers near
+# 500 ps against the cap of 350 ps (run r10 compares them). The gates count as
+# macro sinks for the tree builder, and its default clustering of four gates
+# at up to 168 um gave them long, deep branches.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list BUFx12_ASAP7_75t_R -root_buf BUFx24_ASAP7_75t_R \
+                                -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+                                -root_buf BUFx24_ASAP7_75t_SL \
                                 -macro_clustering_size 16 -macro_clustering_max_diameter 80
-export SXE_CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_R
+export SXE_CLOCK_GATE_CELL    = ICGx4_ASAP7_75t_SL
+export SXE_CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_SL
 export SXE_CLOCK_WIRE_LAYER   = M5
 export SXE_STALL_PATTERN      = u_lanes.u_arbiter.stall*
 export HOLD_SLACK_MARGIN      = 15

@@ -50,6 +50,29 @@ foreach inst [$block getInsts] {
 if {!$moved} {
   utl::error FLW 953 "no stall register matches $::env(SXE_STALL_PATTERN)"
 }
+
+# Swap the clock gates to a stronger SLVT gate
+# The RTL wrapper instantiates ICGx1, which drove its branch through two
+# buffer levels in run r08. An ICGx4 in SLVT takes about 15 ps off the gate
+# and drives its first level directly.
+set gate_master [[ord::get_db] findMaster $::env(SXE_CLOCK_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+  utl::error FLW 956 "no master $::env(SXE_CLOCK_GATE_CELL)"
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] && $master ne $::env(SXE_CLOCK_GATE_CELL)} {
+    if {![$inst swapMaster $gate_master]} {
+      utl::error FLW 957 "[$inst getName] does not take $::env(SXE_CLOCK_GATE_CELL)"
+    }
+    incr swapped
+  }
+}
+if {!$swapped} {
+  utl::error FLW 958 "no clock gate to swap to $::env(SXE_CLOCK_GATE_CELL)"
+}
+utl::info FLW 959 "cts: $swapped clock gates swapped to $::env(SXE_CLOCK_GATE_CELL)"
 detailed_placement
 
 # Disconnect the SRAM clock pins

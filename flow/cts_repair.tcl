@@ -8,6 +8,29 @@ foreach {inst_name net_name} $::sxe_sram_clocks {
 }
 utl::info FLW 961 "cts: [expr {[llength $::sxe_sram_clocks] / 2}] SRAM clock pins joined to their gated clocks"
 
+# Move each clock's root buffer to its pin
+# The tree builder puts the root at the centre of its sinks, so the port's
+# outside driver charged about 150 um of wire (52 ps in run r10's trials).
+# At the pin the root buffer drives that wire instead.
+set dbu [$block getDbUnitsPerMicron]
+foreach port_name {clk ctl_clk} {
+  set port [$block findBTerm $port_name]
+  set box [$port getBBox]
+  set loads [[$port getNet] getITerms]
+  if {![llength $loads]} {
+    utl::error FLW 962 "$port_name drives no cell"
+  }
+  foreach load $loads {
+    set inst [$load getInst]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {[$box yMin] - 3 * $dbu}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 963 "cts: [$inst getName] moved beside the $port_name pin"
+  }
+}
+detailed_placement
+
 # Delay ctl_clk to the arrival of clk
 source $::env(SXE_FLOW_DIR)/clock_balance.tcl
 detailed_placement

@@ -19,7 +19,7 @@ ORFS = scripts/restamp.sh && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 	SXE_DESIGN_JSON=$(DESIGN_JSON) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan gpl place cts route final views clock-report signoff check-gpl floorplan-check place-timing picture clean-flow
+.PHONY: all synth floorplan gpl place cts route final views clock-report clock-trial signoff check-gpl floorplan-check place-timing picture clean-flow
 
 all: place
 
@@ -81,6 +81,15 @@ clock-report:
 	done; \
 	[ $$status -eq 0 ] || echo "clock report failed, see $(FLOW_LOGS)/clock_report_*.log"; \
 	exit $$status
+
+# Clock tree trial on the placed database, with the flow's settings unless
+# SXE_TRIAL_ARGS, SXE_CLOCK_GATE_CELL or SXE_TRIAL_ROOT say otherwise
+TRIAL_NAME ?= flow
+TRIAL_DB   ?= $(FLOW_RESULTS)/3_place.odb
+
+clock-trial:
+	$(ORFS) run RUN_SCRIPT=scripts/clock_trial.tcl RUN_LOG_NAME_STEM=clock_trial_$(TRIAL_NAME) \
+		SXE_TRIAL_DB=$(abspath $(TRIAL_DB)) | grep '^clock trial:'
 
 # Rebuild from the sources through GDS and judge the result. Every step runs,
 # and the target fails if any of them failed.

@@ -59,20 +59,25 @@ set gate_master [[ord::get_db] findMaster $::env(SXE_CLOCK_GATE_CELL)]
 if {$gate_master eq "NULL"} {
   utl::error FLW 956 "no master $::env(SXE_CLOCK_GATE_CELL)"
 }
+set gates 0
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match ICG* $master] && $master ne $::env(SXE_CLOCK_GATE_CELL)} {
+  if {![string match ICG* $master]} {
+    continue
+  }
+  incr gates
+  if {$master ne $::env(SXE_CLOCK_GATE_CELL)} {
     if {![$inst swapMaster $gate_master]} {
       utl::error FLW 957 "[$inst getName] does not take $::env(SXE_CLOCK_GATE_CELL)"
     }
     incr swapped
   }
 }
-if {!$swapped} {
-  utl::error FLW 958 "no clock gate to swap to $::env(SXE_CLOCK_GATE_CELL)"
+if {!$gates} {
+  utl::error FLW 958 "no clock gate in the design"
 }
-utl::info FLW 959 "cts: $swapped clock gates swapped to $::env(SXE_CLOCK_GATE_CELL)"
+utl::info FLW 959 "cts: $swapped of $gates clock gates swapped to $::env(SXE_CLOCK_GATE_CELL)"
 detailed_placement
 
 # Disconnect the SRAM clock pins

@@ -1,0 +1,85 @@
+# Bank capture logic into its macro's channel
+#
+# Each strip macro's read data pins lie on its pin edge, facing the channel
+# that it shares with its pair, in the lower part of the edge. The global
+# placer pulled much of the capture logic of some banks across the macro into
+# the pinless gap on its far side (run r10), so that read data and the
+# capture clocks crossed the macro on M6, the only free horizontal layer
+# there, and global routing took clock leaves around the macros on M2. Each
+# capture cell is moved here into the channel beside its macro's pin edge, its
+# order across the group kept, and its height kept within the read data pins'
+# span. Detailed placement then legalizes them.
+
+proc sxe_place_captures {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+  set channel [expr {round($::env(SXE_CHANNEL_WIDTH) * $dbu)}]
+  set strips {0 u_left_sram 1 u_hist_sram}
+
+  # Capture cells of each strip and bank
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_lanes\.g_strip\\\[(\d+)\\\]\.g_bank\\\[(\d+)\\\]\.u_capture\.} [$inst getName] -> strip bank]} {
+      dict lappend groups "$strip $bank" $inst
+    }
+  }
+  if {[dict size $groups] != 8} {
+    utl::error FLW 1001 "capture placement: found [dict size $groups] capture groups, not 8"
+  }
+
+  set moved 0
+  dict for {key insts} $groups {
+    lassign $key strip bank
+    set macro [$block findInst "gen_bank\\\[$bank\\\].[dict get $strips $strip].u_macro"]
+    if {$macro eq "NULL"} {
+      utl::error FLW 1002 "capture placement: no macro for strip $strip bank $bank"
+    }
+    set box [$macro getBBox]
+
+    # The pin edge is the west edge, or the east edge of a mirrored macro
+    set pins [[$macro getMaster] getMTerms]
+    set low {}
+    set high {}
+    foreach mterm $pins {
+      if {![string match rd_out* [$mterm getName]]} {
+        continue
+      }
+      set iterm [$macro findITerm [$mterm getName]]
+      lassign [$iterm getAvgXY] found x y
+      lappend low $y
+      set edge_x $x
+    }
+    if {![llength $low]} {
+      utl::error FLW 1003 "capture placement: [$macro getName] has no read data pins"
+    }
+    set low [lsort -integer $low]
+    set y_min [lindex $low 0]
+    set y_max [lindex $low end]
+    if {abs($edge_x - [$box xMin]) < abs($edge_x - [$box xMax])} {
+      set x_min [expr {[$box xMin] - $channel + $halo_x}]
+      set x_max [expr {[$box xMin] - $halo_x}]
+    } else {
+      set x_min [expr {[$box xMax] + $halo_x}]
+      set x_max [expr {[$box xMax] + $channel - $halo_x}]
+    }
+
+    # Keep the group's order across the channel, spread over its rows
+    set order [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [$inst getLocation] 0]}]]
+    set count [llength $order]
+    set index 0
+    foreach entry $order {
+      set inst [lindex $entry 0]
+      set width [[$inst getMaster] getWidth]
+      set x [expr {$x_min + ($x_max - $x_min - $width) * $index / max($count - 1, 1)}]
+      set y [expr {min(max([lindex [$inst getLocation] 1], $y_min), $y_max)}]
+      $inst setLocation $x $y
+      incr index
+      incr moved
+    }
+    utl::info FLW 1004 [format "capture placement: strip %d bank %d, %d cells into %.2f to %.2f um, rows %.2f to %.2f um" \
+      $strip $bank $count [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}] \
+      [expr {double($y_min) / $dbu}] [expr {double($y_max) / $dbu}]]
+  }
+  utl::info FLW 1005 "capture placement: $moved cells moved"
+}

@@ -479,8 +479,11 @@ Power is measured against the sustained full-load run:
   a different load, because the engine takes input only in the load phase.
   That figure is reported beside the target, as information.
 
-Flops and clock buffers are RVT. Logic may use LVT and SLVT, with SLVT at
-most 28% of the cells.
+Flops are RVT. The clock tree's buffers and gates are SLVT, the gates
+``ICGx4``: with RVT buffers and ``ICGx1`` gates the registers' clock arrived
+at about 484 ps on average and 538 ps at most against the insertion cap of
+350 ps (runs r08 and r10). Logic may use LVT and SLVT, with SLVT at most 28%
+of the cells, clock tree included.
 
 Physical design
 ---------------
@@ -488,7 +491,7 @@ Physical design
 The targets are a core clock of 941 ps at SS, 0.63 V and 100 C with 5% OCV,
 hold also met at FF, setup uncertainty 30 ps and hold uncertainty 8 ps, clock
 insertion delay at most 350 ps on ``clk`` and 420 ps on ``ctl_clk``, static IR
-drop at most 3% a rail with 3.5 mW assumed for each macro, signals on M1 to
+drop at most 3% a rail with 3.5 mW assumed for each macro, signals on M2 to
 M7 and only power on M8 and M9.
 
 The outline is a rectangle about 1.6 to 1 wide, sized for 54% starting
@@ -497,6 +500,35 @@ macros over the core). The plan's estimate at ``LANES`` = 4 is 8,700 um2 of
 cells with scan flops and 11,611 um2 of macros, a core of about
 37,600 um2, or 245 by 153 um. The flow computes the outline from the
 synthesized netlist, and the outline is fixed at RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit be2c68a, the last change to ``rtl/``. From
+its netlist (8,280.6 um2 of standard cells with 8,166 flops priced as scan
+flops, 228.6 um2 of taps and 11,610.9 um2 of macros), 54% starting
+utilization gives the outline that is now fixed as a target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 250.56
+     - 157.68
+     - 39,508.3
+   * - Core, 2.16 um inside the die
+     - 246.24
+     - 153.36
+     - 37,763.4
+
+The core's steps are multiples of the row height and the M4 pitch, so the
+starting utilization is 53.3%, not exactly 54%. A later RTL change needs a
+reason from a report, a review finding or a failing test, and is listed here
+with that reason. None has been made since the freeze.
 
 * The eight strip macros stand in one row along the south edge, the left
   strip in the west half near its input and the history strip in the east

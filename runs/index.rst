@@ -98,3 +98,12 @@ the SRAM views are estimates, because those views are typical only.
      -
      -
      -
+   * - `r10 <r10_clock_tree.rst>`_ (SLVT tree, scan_en tree)
+     - global route (slack after repair, propagated clocks)
+     - -2.9
+     - -9.6
+     - -19.4
+     - 0
+     - not routed
+     -
+     - 66,298 after the tree

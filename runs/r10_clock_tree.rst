@@ -1,0 +1,119 @@
+Run r10: an SLVT clock tree with ICGx4 gates, and a scan_en tree
+================================================================
+
+Run r08's tree put the ``clk`` registers at about 500 ps against the cap of
+350 ps, and run r09 found no tree builder setting that changed that. This
+run replaced the tree's cells, moved its root to the pin, and gave
+``scan_en`` a buffer tree, then took the r07 logic through global routing.
+
+Clock tree trials
+-----------------
+
+``make clock-trial`` (``scripts/clock_trial.tcl``, commit 7069d75) built the
+tree in scratch sessions on the placed database of run r08, with
+placement-estimated wires on M5 at the slow corner. Arrivals include the 5%
+late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffers, gates, root
+     - ``clk`` arrival min, mean and max (ps)
+     - ``ctl_clk`` before balancing (ps)
+   * - BUFx12 and BUFx24 RVT, ICGx1 RVT, root where the builder puts it (r08)
+     - 438.8, 483.6, 538.2
+     - 242.5
+   * - BUFx12, BUFx16f and BUFx24 SLVT, ICGx1 RVT, root in the tree
+     - 338.6, 369.4, 414.1
+     - 185.5
+   * - SLVT buffers, ICGx4 SLVT, root in the tree
+     - 282.1, 319.8, 357.5
+     - 162.9
+   * - SLVT buffers, ICGx4 SLVT, root buffer moved beside its pin (the flow)
+     - 269.3, 309.1, 346.4
+     - 159.1
+
+Four other trials changed nothing that counts: a buffer put in front of the
+tree at the pin (the builder then inserted 116 delay buffers and the maximum
+rose to 545 ps), ``-no_insertion_delay`` (no delay buffers, but a minimum of
+193 ps and a maximum of 355 ps), taking out the buffer under each gate
+(maximum unchanged at 346.4 ps, since the ICGx4 then drives four buffers), and
+larger macro clusters (maximum 398.7 ps). ``-delay_buffer_derate`` changes
+nothing in this OpenROAD build. The flow took the last row of the table
+(commit 835752c): the tree of SLVT buffers, the gates swapped to
+``ICGx4_ASAP7_75t_SL`` before the tree, and each root buffer moved beside its
+pin after it.
+
+Flow run
+--------
+
+Commit 835752c was taken with ``make final`` on 8 threads in a clean
+worktree. Synthesis and the outline are those of run r07 (core 246.24 by
+153.36 um, 53.3%). The ``scan_en`` tree (``flow/scan_enable_tree.tcl``) has
+256 leaf buffers of at most 48 pins, 32 branches and 8 trunk buffers; its
+build took about four minutes, most of it in ``insert_buffer`` on the
+8,000-pin net with placement parasitics present::
+
+  [INFO FLW-0983] scan enable tree: buffers from the leaves up: 256, 32, 8
+  [INFO FLW-0959] cts: 188 clock gates swapped to ICGx4_ASAP7_75t_SL
+  [INFO FLW-0973] clock balance: 7 delay buffers on ctl_clk, clk 310.6 ps, ctl_clk 310.6 ps
+  cts before repair: slow setup WNS    -54.1 TNS    -1339.3  hold WNS   -32.6 TNS  -1891.2 ps
+  cts before repair: fast setup WNS    111.0 TNS        0.0  hold WNS   -38.8 TNS  -5584.2 ps
+  [INFO RSZ-0032] Inserted 3449 hold buffers.
+  cts after repair: slow setup WNS      0.3 TNS        0.0  hold WNS    45.0 TNS      0.0 ps
+  cts after repair: fast setup WNS    110.5 TNS        0.0  hold WNS    14.4 TNS      0.0 ps
+  global route: slow setup WNS     -2.9 TNS       -9.6  hold WNS    15.3 TNS      0.0 ps
+  global route: fast setup WNS    111.5 TNS        0.0  hold WNS   -19.4 TNS    -48.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r08 (RVT tree)
+     - r10 (SLVT tree)
+   * - ``clk`` mean arrival at the registers after the tree
+     - 498.1 ps
+     - 310.6 ps
+   * - Hold buffers inserted after the tree
+     - 4,829
+     - 3,449
+   * - Setup WNS after the tree's repair, slow
+     - -18.8 ps
+     - +0.3 ps
+   * - Setup WNS and TNS after global route, slow
+     - -39.6 and -113.1 ps
+     - -2.9 and -9.6 ps
+   * - Hold WNS after global route, fast
+     - -17.0 ps
+     - -19.4 ps
+   * - Global route usage and overflow
+     - 19.5%, 0
+     - 19.7%, 0
+   * - Cells after the tree
+     - not recorded
+     - 66,298
+
+What global routing showed
+--------------------------
+
+Global routing ended with no overflow, but only after ten extra iterations,
+and its first reports put the overflow over the strip macros (x 70 to 80 um
+and 160 to 180 um, y 40 to 60 um), where M4 is blocked and M6 is the only
+free horizontal layer. Reading the placement explained it: of each bank's
+187 capture cells, the placer had put most of banks 1 and 2 of each strip
+in the pinless gap on the far side of the macro, not in the channel beside
+its read data pins. Read data and the capture clocks crossed the macro.
+
+With global-route parasitics, 185 register clock pins read over 60 ps of
+slew at the slow corner and 114 over 100 ps. The worst, 309 ps, are on the
+capture registers of strip 0 bank 2, whose leaf net the global router took
+east over the macro on M6, down to M2 and along the die's south margin under
+the macros for about 150 um. Leaf clock nets get the signal layers (M2 up),
+since only non-leaf clock nets keep to M4 and above. The worst fast-corner
+hold misses are scan paths into these capture registers, whose clock comes
+late on that leaf (-19.4 ps, with 102 ps of wire delay on the leaf).
+
+The capture logic is placed into its channel after global placement from
+commit 2331b24 on (run r11). Detailed routing of this run was started and
+stopped in its pin access, to give the memory to run r08's route, so this
+run has no routed database.

@@ -13,7 +13,6 @@
 proc sxe_place_captures {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
   set channel [expr {round($::env(SXE_CHANNEL_WIDTH) * $dbu)}]
   set strips {0 u_left_sram 1 u_hist_sram}
 
@@ -57,11 +56,31 @@ proc sxe_place_captures {} {
     set y_min [lindex $low 0]
     set y_max [lindex $low end]
     if {abs($edge_x - [$box xMin]) < abs($edge_x - [$box xMax])} {
-      set x_min [expr {[$box xMin] - $channel + $halo_x}]
-      set x_max [expr {[$box xMin] - $halo_x}]
+      set channel_min [expr {[$box xMin] - $channel}]
+      set channel_max [$box xMin]
     } else {
-      set x_min [expr {[$box xMax] + $halo_x}]
-      set x_max [expr {[$box xMax] + $channel - $halo_x}]
+      set channel_min [$box xMax]
+      set channel_max [expr {[$box xMax] + $channel}]
+    }
+
+    # The rows in the channel beside the read data pins, which the macro
+    # halos have cut back
+    set x_min $channel_max
+    set x_max $channel_min
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] < $y_min || [$row_box yMax] > $y_max} {
+        continue
+      }
+      set left [expr {max([$row_box xMin], $channel_min)}]
+      set right [expr {min([$row_box xMax], $channel_max)}]
+      if {$right > $left} {
+        set x_min [expr {min($x_min, $left)}]
+        set x_max [expr {max($x_max, $right)}]
+      }
+    }
+    if {$x_max <= $x_min} {
+      utl::error FLW 1006 "capture placement: no rows in the channel of [$macro getName]"
     }
 
     # Keep the group's order across the channel, spread over its rows

@@ -7,8 +7,10 @@
 # capture clocks crossed the macro on M6, the only free horizontal layer
 # there, and global routing took clock leaves around the macros on M2. Each
 # capture cell is moved here into the channel beside its macro's pin edge, its
-# order across the group kept, and its height kept within the read data pins'
-# span. Detailed placement then legalizes them.
+# order across the group kept. Each keeps the height that the placer gave it,
+# within the macro's height: held down to the read data pins' span in run r11,
+# the captures lost about 100 ps on their paths up to the filters. Detailed
+# placement then legalizes them.
 
 proc sxe_place_captures {} {
   set block [ord::get_db_block]
@@ -38,23 +40,21 @@ proc sxe_place_captures {} {
 
     # The pin edge is the west edge, or the east edge of a mirrored macro
     set pins [[$macro getMaster] getMTerms]
-    set low {}
-    set high {}
+    set found_pins 0
     foreach mterm $pins {
       if {![string match rd_out* [$mterm getName]]} {
         continue
       }
       set iterm [$macro findITerm [$mterm getName]]
       lassign [$iterm getAvgXY] found x y
-      lappend low $y
+      incr found_pins
       set edge_x $x
     }
-    if {![llength $low]} {
+    if {!$found_pins} {
       utl::error FLW 1003 "capture placement: [$macro getName] has no read data pins"
     }
-    set low [lsort -integer $low]
-    set y_min [lindex $low 0]
-    set y_max [lindex $low end]
+    set y_min [$box yMin]
+    set y_max [$box yMax]
     if {abs($edge_x - [$box xMin]) < abs($edge_x - [$box xMax])} {
       set channel_min [expr {[$box xMin] - $channel}]
       set channel_max [$box xMin]
@@ -63,8 +63,8 @@ proc sxe_place_captures {} {
       set channel_max [expr {[$box xMax] + $channel}]
     }
 
-    # The rows in the channel beside the read data pins, which the macro
-    # halos have cut back
+    # The rows in the channel beside the macro, which the macro halos have
+    # cut back
     set x_min $channel_max
     set x_max $channel_min
     foreach row [$block getRows] {
@@ -91,12 +91,12 @@ proc sxe_place_captures {} {
       set inst [lindex $entry 0]
       set width [[$inst getMaster] getWidth]
       set x [expr {$x_min + ($x_max - $x_min - $width) * $index / max($count - 1, 1)}]
-      set y [expr {min(max([lindex [$inst getLocation] 1], $y_min), $y_max)}]
+      set y [expr {min(max([lindex [$inst getLocation] 1], $y_min), $y_max - [[$inst getMaster] getHeight])}]
       $inst setLocation $x $y
       incr index
       incr moved
     }
-    utl::info FLW 1004 [format "capture placement: strip %d bank %d, %d cells into %.2f to %.2f um, rows %.2f to %.2f um" \
+    utl::info FLW 1004 [format "capture placement: strip %d bank %d, %d cells into %.2f to %.2f um, heights within %.2f to %.2f um" \
       $strip $bank $count [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}] \
       [expr {double($y_min) / $dbu}] [expr {double($y_max) / $dbu}]]
   }

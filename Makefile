@@ -7,6 +7,11 @@ FLOW_WORK   ?= build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sxe/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/sxe/base
 FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/sxe/base
+# The timing ECO writes its own variant, from which the final stages run again
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/sxe/eco
+ECO_HOLD_MARGIN ?= 10
+# Final results that views and measurements read: the ECO's once it has run
+FINAL_RESULTS ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(ECO_RESULTS),$(FLOW_RESULTS))
 
 # The platform rewrites DONT_USE_CELLS after the design settings are read, so
 # the list travels on the command line. DFFHQx4 has no scan twin.
@@ -19,7 +24,7 @@ ORFS = scripts/restamp.sh && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 	SXE_DESIGN_JSON=$(DESIGN_JSON) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan gpl place cts route final views clock-report clock-trial signoff check-gpl floorplan-check place-timing picture clean-flow
+.PHONY: all synth floorplan gpl place cts route final eco views clock-report clock-trial signoff check-gpl floorplan-check place-timing picture clean-flow
 
 all: place
 
@@ -49,19 +54,28 @@ route: cts
 final: route
 	$(ORFS) finish
 
+# Timing ECO on the routed database, then fill, final report and GDS again
+eco: final
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+		SXE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) SXE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	tail -n 1 $(FLOW_LOGS)/eco.log | grep -qx 'eco: done' || \
+		{ echo "eco failed, see $(FLOW_LOGS)/eco.log"; exit 1; }
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+	grep '^final: \|^eco ' $(FLOW_WORK)/logs/asap7/sxe/*/6_report.log $(FLOW_LOGS)/eco.log
+
 # Hand-off views
 VIEWS = build/views
 
-views: final
+views: eco
 	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 		$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner SXE_VIEWS=$(VIEWS) || exit 1; \
 		tail -n 1 $(FLOW_LOGS)/views_$$corner.log | grep -qx "views: $$corner done" || \
 			{ echo "views failed at the $$corner corner, see $(FLOW_LOGS)/views_$$corner.log"; exit 1; }; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/sxe.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/sxe.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/sxe.spef
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/sxe.gds
+	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/sxe.v
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/sxe.spef
 	cp constraints/sxe_func.sdc constraints/sxe_shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)
 
@@ -74,7 +88,7 @@ clock-report:
 		for corner in slow fast; do \
 			$(ORFS) run RUN_SCRIPT=scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$${mode}_$$corner \
 				CORNERS=$$corner SXE_CLOCK_MODE=$$mode SXE_CLOCK_CAPS="$(CLOCK_CAPS)" \
-				SXE_CLOCK_DB=$(FLOW_RESULTS)/6_final.odb SXE_CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+				SXE_CLOCK_DB=$(FINAL_RESULTS)/6_final.odb SXE_CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef \
 				| grep '^clock report:\|^FAIL'; \
 			tail -n 1 $(FLOW_LOGS)/clock_report_$${mode}_$$corner.log | grep -qx 'clock report: PASS' || status=1; \
 		done; \
@@ -95,9 +109,10 @@ clock-trial:
 # and the target fails if any of them failed.
 signoff:
 	rm -rf $(FLOW_WORK)
-	$(MAKE) --no-print-directory final FLOW_WORK=$(FLOW_WORK)
+	$(MAKE) --no-print-directory eco FLOW_WORK=$(FLOW_WORK)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) -j $(NUM_CORES) --out build/signoff/sxe || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) -D variant=eco -j $(NUM_CORES) --out build/signoff/sxe || status=1; \
+	$(MAKE) --no-print-directory views FLOW_WORK=$(FLOW_WORK) || status=1; \
 	$(MAKE) --no-print-directory clock-report FLOW_WORK=$(FLOW_WORK) || status=1; \
 	$(MAKE) --no-print-directory x-check || status=1; \
 	$(MAKE) --no-print-directory scan-check FLOW_WORK=$(FLOW_WORK) || status=1; \
@@ -187,8 +202,8 @@ x-check:
 
 # Judge the final layout once it exists, else the placed database. Without a
 # SPEF the power figures rest on a placement estimate.
-MEASURE_DB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
-POWER_SPEF ?= $(wildcard $(FLOW_RESULTS)/6_final.spef)
+MEASURE_DB ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
+POWER_SPEF ?= $(wildcard $(FINAL_RESULTS)/6_final.spef)
 
 .PHONY: scan-check cell-check power-check
 

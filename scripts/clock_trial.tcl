@@ -75,3 +75,40 @@ foreach clock {clk ctl_clk} {
     [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
 }
 puts "clock trial: $buffers tree buffers, $delay_buffers delay buffers"
+
+# Reach of each clock net: the Manhattan distance from its driver to each
+# sink, which the placement estimate of slew understates where a route must
+# pass a macro
+set far 0
+set reaches {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [[$net getFirstOutput] getAvgXY] found dx dy
+  lassign [$iterm getAvgXY] found sx sy
+  set reach [expr {(abs($dx - $sx) + abs($dy - $sy)) / 1000.0}]
+  if {$reach > 20.0} {
+    incr far
+  }
+  lappend reaches [list $reach [get_full_name $pin] [[[$net getFirstOutput] getInst] getName]]
+}
+set reaches [lsort -real -decreasing -index 0 $reaches]
+puts [format "clock trial: %d register clock pins more than 20 um from their driver, farthest %.1f um" $far [lindex $reaches 0 0]]
+foreach entry [lrange $reaches 0 4] {
+  puts [format "clock trial:   %5.1f um %s from %s" {*}$entry]
+}
+set slews {}
+foreach pin [all_registers -clock_pins] {
+  lappend slews [get_property $pin slew_max]
+}
+set slews [lsort -real -decreasing $slews]
+set over 0
+foreach slew $slews {
+  if {$slew > 60.0} {
+    incr over
+  }
+}
+puts [format "clock trial: clock pin slew max %.1f ps, %d pins over 60 ps (slow corner, placement wires)" [lindex $slews 0] $over]

@@ -3,14 +3,16 @@ include = "signoff/sxe.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's work area; make signoff passes its own with -D flow=...
+# The flow's work area and the variant of its final stages; make signoff
+# passes its own with -D flow=... -D variant=eco, the timing ECO's variant
 [vars]
 flow = "build/flow"
+variant = "base"
 
 [files]
 synth = "$flow/results/asap7/sxe/base/1_2_yosys.v"
-odb = "$flow/results/asap7/sxe/base/6_final.odb"
-gds = "$flow/results/asap7/sxe/base/6_final.gds"
+odb = "$flow/results/asap7/sxe/$variant/6_final.odb"
+gds = "$flow/results/asap7/sxe/$variant/6_final.gds"
 
 # Modes
 [[mode]]

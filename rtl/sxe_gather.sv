@@ -110,6 +110,11 @@ module sxe_gather
     history_y <= history_y_next;
     disp_high <= disp_high_next;
     disp_low <= disp_low_next;
+  end
+
+  // Synthesis would otherwise drop these registers and decode the registered
+  // position again after them, which undoes the early decode
+  (* keep *) always_ff @(posedge position_clk) begin
     tile_select <= tile_select_next;
   end
 

@@ -504,10 +504,10 @@ synthesized netlist, and the outline is fixed at RTL freeze.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as of commit be2c68a, the last change to ``rtl/``. From
-its netlist (8,280.6 um2 of standard cells with 8,166 flops priced as scan
-flops, 228.6 um2 of taps and 11,610.9 um2 of macros), 54% starting
-utilization gives the outline that is now fixed as a target:
+The RTL was frozen at commit be2c68a. From its netlist (8,280.6 um2 of
+standard cells with 8,166 flops priced as scan flops, 228.6 um2 of taps and
+11,610.9 um2 of macros), 54% starting utilization gives the outline that is
+now fixed as a target:
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +528,13 @@ utilization gives the outline that is now fixed as a target:
 The core's steps are multiples of the row height and the M4 pitch, so the
 starting utilization is 53.3%, not exactly 54%. A later RTL change needs a
 reason from a report, a review finding or a failing test, and is listed here
-with that reason. None has been made since the freeze.
+with that reason:
+
+* Commit 600ca41 keeps the gather's 192 early tile decode registers under
+  their names. signoff's ``rtl`` check on the layout of run r08 could not
+  pair the three ``request_flag`` registers with the RTL, because synthesis
+  had renamed the registers that feed them. The function and the flop count
+  are unchanged, and the outline above is the same from the new netlist.
 
 * The eight strip macros stand in one row along the south edge, the left
   strip in the west half near its input and the history strip in the east

@@ -50,6 +50,18 @@ what = "constant_output"
 names = ["m_axis_left_tdata[120]", "m_axis_left_tdata[121]", "m_axis_left_tdata[122]", "m_axis_left_tdata[123]", "m_axis_left_tdata[124]", "m_axis_left_tdata[125]", "m_axis_left_tdata[126]", "m_axis_left_tdata[127]", "m_axis_right_tdata[120]", "m_axis_right_tdata[121]", "m_axis_right_tdata[122]", "m_axis_right_tdata[123]", "m_axis_right_tdata[124]", "m_axis_right_tdata[125]", "m_axis_right_tdata[126]", "m_axis_right_tdata[127]"]
 reason = "bits 127:120 of an output beat are zero by definition"
 
+# Register bits that no register has
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "no writable register has a field in bits 15:10 or 31:24, reserved bits ignore writes, so the strobe of byte 3 selects nothing"
+
+# Responses are OKAY (00) or SLVERR (10)
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, so bit 0 of both responses is always 0"
+
 [power]
 mode = "func"
 

@@ -157,6 +157,11 @@ picture:
 	klayout -zz -r scripts/layout_picture.py -rd design=$(FLOW_RESULTS)/3_place.def \
 		-rd lefs="$(PICTURE_LEFS)" -rd out=$(FLOW_WORK)/sxe_place.png
 
+# The same picture of the final layout's cells
+final-picture:
+	klayout -zz -r scripts/layout_picture.py -rd design=$(FINAL_RESULTS)/6_final.def \
+		-rd lefs="$(PICTURE_LEFS)" -rd out=$(FLOW_WORK)/sxe_final.png
+
 clean-flow:
 	rm -rf $(FLOW_WORK)
 

@@ -81,14 +81,14 @@ the SRAM views are estimates, because those views are typical only.
      - 20,130
      - 60,369
    * - `r08 <r08_route.rst>`_ (r07 logic)
-     - global route (slack after repair, propagated clocks)
-     - -39.6
-     - -113
-     - -17.0
+     - GDS and a whole sign-off run (extracted slack)
+     - -36.1
+     - -145
+     - 4.1
      - 0
-     - 23,146 after the first pass
-     -
-     -
+     - 0 after eight passes
+     - 9,349
+     - 61,896 synthesized
    * - `r09 <r09_clock_study.rst>`_ (clock tree study)
      - clock tree, scratch
      -

@@ -63,21 +63,78 @@ Detailed route
 
 The detailed router's first pass ended with 23,146 violations after 30
 minutes on 8 threads (run r06: 21,069), and the first repair pass was at
-16,914 when this record was written, about 30 minutes a pass::
+16,914 when the session that started it ended. The same stage was taken
+again from this run's global-route database (the sources were unchanged)
+with the flow's settings on 8 threads. It ended clean after 86 minutes and
+eight passes, at a peak of 26 GB::
 
-  [INFO DRT-0199]   Number of violations = 23146.
-  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
-  EOL                  0   1052      0    212      0    134      0     26      0      6      0      0
-  Metal Spacing      142    522      0   1374      0    458      0    177      0     44      0      4
-  Recheck             23   4333      0   2673      0    608      0     99      0     16      0      0
-  Short                0   1856     71    476     11    328     27    100      4     51      1      3
-  eolKeepOut           0   6291      0    753      0    585      0    135      0     27      0      0
+  violations after each pass: 21069, 2378, 1429, 50, 7, 4, 6, 0
+  Total wire length = 504347 um.
+  Total wire length on LAYER M2 = 106126 um.   M3 167078   M4 87707
+  Total wire length on LAYER M5 = 53969 um.    M6 85525    M7 3939
+  (M1, M8 and M9 carry no signal wire)
 
-Two thirds of the markers are on M2 and M3, while global routing used only
-19.5% of the resources and M7 carries 2,816 um of 511,503 um of wire. The
-markers come from pin access in dense rows, not from a lack of tracks, so the
-next route should spread the densest logic (the filters and captures in the
-macro channels) with cell padding or a lower local density at placement, and
-check the global router's layer adjustments on M2 and M3 against the
-detailed router's use. The run did not finish in this session, so it gives
-no routed database, GDS or sign-off figure.
+The first pass's 21,069 markers were the router's own starting point, not
+a sign of too few tracks: the second pass took them to 2,378. Fill, the
+final report and the GDS followed (``make final-picture`` drew the
+picture, cells only, filler in grey):
+
+.. image:: r08_route.png
+
+::
+
+  final: slow setup WNS    -36.1 TNS     -145.0  hold WNS    20.9 TNS      0.0 ps
+  final: fast setup WNS    121.5 TNS        0.0  hold WNS     4.1 TNS      0.0 ps
+
+Whole sign-off
+--------------
+
+``signoff run signoff/sxe.toml -D flow=build/flow-be2 -j 4``, with the
+configuration of commit e2f3e14, ran every group in both modes at the slow,
+typical and fast corners::
+
+  SIGNOFF FAIL sxe (not signed off): 23 passed; failed: rtl, structure, slack,
+  clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+  figures: synth_cells=61896 die_area_um2=39508 core_area_um2=37763 cell_area_um2=9349.2
+  wire_length_um=5.0435e+05 power_mw=62.265 setup_slack_ns=-0.036131 hold_slack_ns=0.004055
+
+Passed: lock, placement, size, grid, design, equiv, lvs, crossings,
+parasitics, corners, bench, power (62.3 mW on the workload at TT), coverage,
+exceptions, constrained, sdc, routing, macros, ir (VDD 1.60%, VSS 2.15%
+against 3%), gatesim, drc, mutants and goals. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause and what follows
+   * - ``rtl``
+     - 3 of 8,009 registers unmatched: ``request_flag`` of each gather
+     - Synthesis renamed the 192 early tile decode registers that feed them.
+       Kept under their names from commit 600ca41.
+   * - ``structure``
+     - 15 unread inputs, 2 constant outputs
+     - Reserved register bits and the response bit that OKAY and SLVERR
+       share. Listed under ``[[allow]]`` from commit 7f56885.
+   * - ``slack``
+     - setup -36.1 ps at SS, 9 endpoints, -145 ps in all
+     - ``sample_x`` to ``request_flag`` in the gather, and the filters'
+       horizontal stage. Run r10's tree leaves -2.9 ps at global route.
+   * - ``clocks``
+     - clock-pin slew 140.8 ps at TT (147 pins over 60 ps); port skew
+       47.3 ps against 47.05 ps (5 of 630 port registers)
+     - This run's RVT tree; run r10 replaces it.
+   * - ``electrical``
+     - slew at every scan enable pin up to 342 ps against 320 ps
+     - One port buffer drove all 8,000 SE pins. The ``scan_en`` tree of run
+       r10 replaces it.
+   * - ``record``
+     - no row in ``runs/signoff.csv``
+     - Recorded with ``--record`` on the layout that is handed off.
+
+This layout is superseded by run r10's tree and the later placement fixes,
+so no timing ECO was made on it. A first trial of ``make eco``'s script on
+it repaired 9 setup and 14 hold endpoints with 21 new or resized cells and
+55 nets to route again; its detailed route was stopped after 8 minutes at
+23 GB, to leave the memory to run r10's route, so it has no result.

@@ -1,9 +1,5 @@
 # Global placement wrap-up
 
-# Move the bank capture logic into its channel
-source $::env(SXE_FLOW_DIR)/capture_place.tcl
-sxe_place_captures
-
 # Buffer scan_en at its port and build its tree from the placement. The
 # functional constraints hold it by case analysis, so the flow's port
 # buffering and repair pass it by.

@@ -107,3 +107,12 @@ the SRAM views are estimates, because those views are typical only.
      - not routed
      -
      - 66,298 after the tree
+   * - `r11 and r12 <r11_capture_place.rst>`_ (captures in channels, not kept)
+     - global route (slack after repair, propagated clocks)
+     - -36.2 (r12)
+     - -96.5 (r12)
+     - 14.4 (r12)
+     - 0
+     - not routed
+     -
+     -

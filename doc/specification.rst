@@ -547,12 +547,18 @@ with that reason:
   history filters above the history strip, and the occlusion and output
   packing at the east edge. The stream writers sit at the west edge.
 
-The ``clk`` root is at the north-centre pin. A short buffered trunk reaches
-the clock gates, which sit in the first two levels of the tree, with the
-stall copies beside them. The macro clock pins hang on the register tree.
-The planned insertion is 300 ps at the slow corner. The grid has M1 and M2
-rails, M5 straps over the macros to their M4 supply pins and a mesh on M6 to
-M9.
+The ``clk`` root buffer stands beside the north-centre pin. The tree
+builder's trunk of SLVT buffers reaches the clock gates, swapped to ICGx4
+SLVT before the tree, after the root and two to four more buffers (delay
+buffers included), and each gate drives its registers through two or three
+buffer levels; the stall copies sit at the median
+of the gates that they enable. The macro clock pins hang on the register
+tree: they are taken off before the tree and joined to their gated clocks
+after it. ``ctl_clk`` is delayed at its pin until its registers' mean
+arrival meets that of ``clk``. The planned insertion was 300 ps at the slow
+corner; run r10 put the ``clk`` registers at 311 ps on average with
+placement wires. The grid has M1 and M2 rails, M5 straps over the macros to
+their M4 supply pins and a mesh on M6 to M9.
 
 Verification
 ------------

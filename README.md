@@ -8,13 +8,23 @@ for display time on two AXI4-Stream outputs. It holds three pixel lanes, nine
 single-port SRAM macros, explicit clock gates on every pipeline stage and full
 scan.
 
-![Placed layout, run r07](runs/r07_place.png)
+![Final layout of run r08, cells only](runs/r08_route.png)
 
-The design is **not signed off**. The RTL, bench and constraints pass the
-checks that CI runs, and the layout has reached global routing with no
-overflow (run r08). Clock insertion is well over its cap, detailed routing
-has not completed, and no whole `signoff` run has been made yet. The open
-items stand in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen (see below), CI passes,
+and one layout has been taken to GDS and through a whole `signoff` run in
+both modes (run r08): DRC, LVS, IR drop, equivalence, crossings, power and
+23 groups in all passed, and rtl, structure, slack, clocks, electrical and
+record failed. Each miss, its cause and what has been done about it stand in
+`runs/r08_route.rst` and `signoff/pending`. Run r10 rebuilt the clock tree
+(SLVT buffers, ICGx4 gates, root at the pin) and the scan enable tree that
+r08's misses called for, and is the layout now being routed.
+
+## RTL freeze and outline
+
+The RTL is frozen; the specification lists the one later change and its
+reason. The outline that 54% starting utilization gives is fixed as a
+target: die 250.56 by 157.68 um (39,508.3 um2), core 246.24 by 153.36 um
+(37,763.4 um2), 53.3% at the start.
 
 ## Targets and results
 
@@ -22,18 +32,20 @@ items stand in `signoff/pending`.
 | --- | --- | --- | --- |
 | Sustained throughput, reference workload | at least 1.6 pixels a cycle | 2.14 | bench `workload`, signoff `bench` |
 | First output beat after a band's last input beat | at most 22 cycles | 20 | bench `workload` |
-| Standard cells | about 50,000 (sign-off ceiling 150,000 synthesized) | 60,331 synthesized, 60,369 placed | r07 |
-| Setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | no violation | -0.2 ps at placement with ideal clocks | r07 |
-| Setup after the clock tree and global route | no violation | -39.6 ps at SS | r08 |
-| Hold at FF, 8 ps uncertainty | no violation | -17.0 ps after global route, on scan inputs | r08 |
-| Clock insertion delay | at most 350 ps (`clk`), 420 ps (`ctl_clk`) | about 498 and 512 ps, placement wires (missed) | r08, r09 |
-| Utilization at the start | 54% | 53.3% placed, core 246.24 by 153.36 um | r07 |
-| SLVT share of cells | at most 28% | 9.4% placed | r07 |
-| Flops behind clock gates | at least 90% | 98.3% placed | r03, `make cell-check` |
-| Scan chains | at most 500 flops each | 32 chains, longest 260 | r07 |
-| Static IR drop | at most 3% a rail | not yet measured | |
+| Standard cells | about 50,000 (sign-off `size` ceiling 1.5 times the plan) | 61,896 synthesized, 69,812 final (r08) | r08 |
+| Setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | no violation | -36.1 ps extracted (r08); -2.9 ps at global route (r10) | r08, r10 |
+| Hold at FF, 8 ps uncertainty | no violation | +4.1 ps extracted (r08); -19.4 ps at global route (r10) | r08, r10 |
+| Clock insertion delay, SS | at most 350 ps (`clk`), 420 ps (`ctl_clk`) | 511.6 and 481.0 ps extracted, RVT tree (r08, missed); 346.4 and 310.6 ps with placement wires, SLVT tree (r10) | r08, r10 |
+| Clock-pin slew at TT | at most 60 ps (signoff `clocks`) | 140.8 ps, 147 pins over (r08) | r08 |
+| Utilization at the start | 54% | 53.3%, core 246.24 by 153.36 um | r07, r10 |
+| SLVT share of cells | at most 28% | 10.5% final (r08) | r08, `make cell-check` |
+| Flops behind clock gates | at least 90% | 98.4% final (r08) | r08, `make cell-check` |
+| Scan chains | at most 500 flops each | 32 chains, longest 248, every chain shifted in simulation (r08) | r08, `make scan-check` |
+| Static IR drop | at most 3% a rail | 1.60% VDD, 2.15% VSS | r08, signoff `ir` |
+| Power at full load | reported, no target | 62.3 mW at TT, macros as estimates | r08, signoff `power` |
 | Idle and partial-load power | at most 15% and 60% of full load | 3.2% and 52.4%, placement estimate without the clock tree | r03, `make power-check` |
-| Coverage, mutants | 90% lines and branches, mutant bars | passed | signoff `coverage`, `mutants` |
+| DRC, LVS | clean | clean | r08, signoff `drc`, `lvs` |
+| Coverage, mutants | 90% lines and branches, mutant bars | 100% lines and branches; mutants passed | signoff `coverage`, `mutants` |
 
 ## Tools
 
@@ -50,8 +62,11 @@ Verilog, and Python 3 with NumPy and pytest.
 | `make function` | `signoff run signoff/sxe.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan, power grid and placement under `build/flow` |
 | `make final` | on through the clock tree, routing and GDS |
-| `make signoff` | rebuilds from the sources through GDS, runs the whole `signoff` and the project's own checks (hours, outside CI) |
-| `make scan-check`, `cell-check`, `power-check`, `clock-report` | the project's own measurements of what `signoff` does not judge |
+| `make eco` | the timing ECO on the routed database, then fill, final report and GDS again as variant `eco` |
+| `make clock-trial` | a scratch clock tree on the placed database, with the registers' arrival at the slow corner |
+| `make picture`, `final-picture` | the placed or final layout's cells as a PNG |
+| `make signoff` | rebuilds from the sources through GDS and the ECO, runs the whole `signoff` on the ECO's layout, the views and the project's own checks (hours, outside CI) |
+| `make scan-check`, `cell-check`, `power-check`, `clock-report`, `floorplan-check`, `x-check` | the project's own measurements of what `signoff` does not judge: chains and the shift simulation, SLVT and gated shares, power ratios, clock insertion and skew, utilization, and the four-state reset run |
 | `make cases` | regenerate `tests/cases` from the reference model |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.

@@ -133,6 +133,37 @@ against 3%), gatesim, drc, mutants and goals. The misses:
      - no row in ``runs/signoff.csv``
      - Recorded with ``--record`` on the layout that is handed off.
 
+Project checks
+--------------
+
+The project's own checks ran on the same final database and SPEF (the
+commands that ``make signoff`` runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make clock-report``, func and shift, SS (the same tree in both)
+     - ``clk`` insertion 401.7 to 511.6 ps (mean 455.0, skew 110.0) against
+       350 ps; ``ctl_clk`` 454.6 to 481.0 ps against 420 ps: FAIL
+   * - ``make clock-report``, func and shift, FF
+     - ``clk`` 207.8 to 296.1 ps, ``ctl_clk`` 234.7 to 248.9 ps: within
+       the caps
+   * - ``make cell-check``
+     - 69,812 standard cells (fill, taps and decaps left out), SLVT 10.51%
+       against 28%, gated flops 98.36% against 90%: PASS
+   * - ``make scan-check``
+     - 32 chains, longest 248 flops, every chain shifted in simulation of the
+       final netlist and compared with the traced order: PASS
+   * - ``make power-check`` (typical corner, extracted parasitics)
+     - standard cells 20.24 mW at full load; idle 1.77 mW (8.8% against
+       15%), partial load 11.15 mW (55.1% against 60%), sources valid in half
+       the cycles at random 16.17 mW (79.9%, for information); macros 10.6 mW
+       at full load, an estimate from their typical-only views: PASS
+   * - ``make floorplan-check``
+     - utilization 53.3% of the core at the start: PASS
+
 This layout is superseded by run r10's tree and the later placement fixes,
 so no timing ECO was made on it. A first trial of ``make eco``'s script on
 it repaired 9 setup and 14 hold endpoints with 21 new or resized cells and

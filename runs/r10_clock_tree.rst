@@ -113,7 +113,22 @@ since only non-leaf clock nets keep to M4 and above. The worst fast-corner
 hold misses are scan paths into these capture registers, whose clock comes
 late on that leaf (-19.4 ps, with 102 ps of wire delay on the leaf).
 
-The capture logic is placed into its channel after global placement from
-commit 2331b24 on (run r11). Detailed routing of this run was started and
-stopped in its pin access, to give the memory to run r08's route, so this
-run has no routed database.
+Runs r11 and r12 moved the capture logic into its channel after global
+placement; that was not kept (see their record).
+
+Detailed route
+--------------
+
+The detailed route was first started and stopped in its pin access, to
+give the memory to run r08's route, and then taken again from this run's
+global-route database on 8 threads. Its markers after each pass::
+
+  21548, 3469, 2523, 394, 103, 48, 40
+
+From the fifth pass on, every marker lies in one spot of about 2 by 3 um
+near (153, 124) um, where the root nets of the field unit's disparity copy
+gates (``clknet_0_u_field_unit.u_load.g_copy[*].copy_clk``, which carry the
+tree's double-spacing rule) meet crowded signal nets on M2 to M4. Each pass
+there took five to eight minutes, and the route had not ended when this
+record was written, so this run has no final database, extracted timing or
+sign-off run yet. Run r08 is the layout with a whole sign-off run.

@@ -35,7 +35,7 @@ target: die 250.56 by 157.68 um (39,508.3 um2), core 246.24 by 153.36 um
 | Standard cells | about 50,000 (sign-off `size` ceiling 1.5 times the plan) | 61,896 synthesized, 69,812 final (r08) | r08 |
 | Setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | no violation | -36.1 ps extracted (r08); -2.9 ps at global route (r10) | r08, r10 |
 | Hold at FF, 8 ps uncertainty | no violation | +4.1 ps extracted (r08); -19.4 ps at global route (r10) | r08, r10 |
-| Clock insertion delay, SS | at most 350 ps (`clk`), 420 ps (`ctl_clk`) | 511.6 and 481.0 ps extracted, RVT tree (r08, missed); 346.4 and 310.6 ps with placement wires, SLVT tree (r10) | r08, r10 |
+| Clock insertion delay, SS | at most 350 ps (`clk`), 420 ps (`ctl_clk`) | 511.6 and 481.0 ps extracted, RVT tree (r08, missed); 346.4 and 310.6 ps with placement wires, SLVT tree (r10) | r08, r10, `make clock-report` |
 | Clock-pin slew at TT | at most 60 ps (signoff `clocks`) | 140.8 ps, 147 pins over (r08) | r08 |
 | Utilization at the start | 54% | 53.3%, core 246.24 by 153.36 um | r07, r10 |
 | SLVT share of cells | at most 28% | 10.5% final (r08) | r08, `make cell-check` |
@@ -43,7 +43,7 @@ target: die 250.56 by 157.68 um (39,508.3 um2), core 246.24 by 153.36 um
 | Scan chains | at most 500 flops each | 32 chains, longest 248, every chain shifted in simulation (r08) | r08, `make scan-check` |
 | Static IR drop | at most 3% a rail | 1.60% VDD, 2.15% VSS | r08, signoff `ir` |
 | Power at full load | reported, no target | 62.3 mW at TT, macros as estimates | r08, signoff `power` |
-| Idle and partial-load power | at most 15% and 60% of full load | 3.2% and 52.4%, placement estimate without the clock tree | r03, `make power-check` |
+| Idle and partial-load power | at most 15% and 60% of full load | 8.8% and 55.1% of 20.24 mW, extracted, with the clock tree; 79.9% with sources valid in half the cycles at random (information) | r08, `make power-check` |
 | DRC, LVS | clean | clean | r08, signoff `drc`, `lvs` |
 | Coverage, mutants | 90% lines and branches, mutant bars | 100% lines and branches; mutants passed | signoff `coverage`, `mutants` |
 

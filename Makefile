@@ -24,7 +24,7 @@ ORFS = scripts/restamp.sh && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 	SXE_DESIGN_JSON=$(DESIGN_JSON) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan gpl place cts route final eco views clock-report clock-trial signoff check-gpl floorplan-check place-timing picture clean-flow
+.PHONY: all synth floorplan gpl place cts route final eco views clock-report clock-trial route-trial signoff check-gpl floorplan-check place-timing picture clean-flow
 
 all: place
 
@@ -104,6 +104,14 @@ TRIAL_DB   ?= $(FLOW_RESULTS)/3_place.odb
 clock-trial:
 	$(ORFS) run RUN_SCRIPT=scripts/clock_trial.tcl RUN_LOG_NAME_STEM=clock_trial_$(TRIAL_NAME) \
 		SXE_TRIAL_DB=$(abspath $(TRIAL_DB)) | grep '^clock trial:'
+
+# Global route trial on the clock tree database, with the layer adjustments
+# in TRIAL_ADJUST, counting register clock pins over 60 ps of slew
+TRIAL_ADJUST ?= M2 0.25
+
+route-trial:
+	$(ORFS) run RUN_SCRIPT=scripts/route_trial.tcl RUN_LOG_NAME_STEM=route_trial \
+		SXE_TRIAL_ADJUST="$(TRIAL_ADJUST)" | grep '^route trial:'
 
 # Rebuild from the sources through GDS and judge the result. Every step runs,
 # and the target fails if any of them failed.

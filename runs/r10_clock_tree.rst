@@ -116,19 +116,28 @@ late on that leaf (-19.4 ps, with 102 ps of wire delay on the leaf).
 Runs r11 and r12 moved the capture logic into its channel after global
 placement; that was not kept (see their record).
 
-Detailed route
---------------
+Detailed route and final report
+-------------------------------
 
 The detailed route was first started and stopped in its pin access, to
 give the memory to run r08's route, and then taken again from this run's
-global-route database on 8 threads. Its markers after each pass::
+global-route database on 8 threads. It ended clean after eleven passes, in
+177 minutes with its pin access and antenna check, at a peak of 28.9 GB::
 
-  21548, 3469, 2523, 394, 103, 48, 40
+  markers after each pass: 21548, 3469, 2523, 394, 103, 48, 40, 26, 1, 1, 0
+  Total wire length = 515164 um: M2 106123, M3 168841, M4 93729, M5 59526,
+  M6 83534, M7 3409 (M1, M8 and M9 carry no signal wire)
 
-From the fifth pass on, every marker lies in one spot of about 2 by 3 um
-near (153, 124) um, where the root nets of the field unit's disparity copy
-gates (``clknet_0_u_field_unit.u_load.g_copy[*].copy_clk``, which carry the
-tree's double-spacing rule) meet crowded signal nets on M2 to M4. Each pass
-there took five to eight minutes, and the route had not ended when this
-record was written, so this run has no final database, extracted timing or
-sign-off run yet. Run r08 is the layout with a whole sign-off run.
+From the fifth pass on, every marker lay in one spot of about 2 by 3 um near
+(153, 124) um, where the root nets of the field unit's disparity copy gates
+(``clknet_0_u_field_unit.u_load.g_copy[*].copy_clk``, which carry the tree's
+double-spacing rule) meet crowded signal nets on M2 to M4; each pass there
+took five to eight minutes.
+
+With extracted parasitics at each corner (``make final-picture`` drew the
+picture, cells only, filler in grey)::
+
+  final: slow setup WNS      1.0 TNS        0.0  hold WNS    31.1 TNS      0.0 ps
+  final: fast setup WNS    115.3 TNS        0.0  hold WNS   -11.8 TNS    -19.3 ps
+
+.. image:: r10_route.png

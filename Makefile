@@ -66,7 +66,7 @@ eco: final
 # Hand-off views
 VIEWS = build/views
 
-views: eco
+views: final
 	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 		$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner SXE_VIEWS=$(VIEWS) || exit 1; \
@@ -117,9 +117,12 @@ route-trial:
 # and the target fails if any of them failed.
 signoff:
 	rm -rf $(FLOW_WORK)
-	$(MAKE) --no-print-directory eco FLOW_WORK=$(FLOW_WORK)
+	$(MAKE) --no-print-directory final FLOW_WORK=$(FLOW_WORK)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) -D variant=eco -j $(NUM_CORES) --out build/signoff/sxe || status=1; \
+	$(MAKE) --no-print-directory eco FLOW_WORK=$(FLOW_WORK) || status=1; \
+	variant=base; [ -f $(ECO_RESULTS)/6_final.odb ] && variant=eco; \
+	echo "make signoff: judging the $$variant variant"; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) -D variant=$$variant -j $(NUM_CORES) --out build/signoff/sxe || status=1; \
 	$(MAKE) --no-print-directory views FLOW_WORK=$(FLOW_WORK) || status=1; \
 	$(MAKE) --no-print-directory clock-report FLOW_WORK=$(FLOW_WORK) || status=1; \
 	$(MAKE) --no-print-directory x-check || status=1; \

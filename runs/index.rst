@@ -99,14 +99,14 @@ the SRAM views are estimates, because those views are typical only.
      -
      -
    * - `r10 <r10_clock_tree.rst>`_ (SLVT tree, scan_en tree)
-     - global route (slack after repair, propagated clocks)
-     - -2.9
-     - -9.6
-     - -19.4
+     - GDS and a whole sign-off run (extracted slack)
+     - 1.0
      - 0
-     - not routed
-     -
-     - 66,298 after the tree
+     - -11.8
+     - 0
+     - 0 after eleven passes
+     - 9,426
+     - 60,322 synthesized
    * - `r11 and r12 <r11_capture_place.rst>`_ (captures in channels, not kept)
      - global route (slack after repair, propagated clocks)
      - -36.2 (r12)

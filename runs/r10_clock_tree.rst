@@ -141,3 +141,75 @@ picture, cells only, filler in grey)::
   final: fast setup WNS    115.3 TNS        0.0  hold WNS   -11.8 TNS    -19.3 ps
 
 .. image:: r10_route.png
+
+Whole sign-off
+--------------
+
+``signoff run signoff/sxe.toml -D flow=<r10 work area> -j 4`` ran every group
+on the flow's final database and GDS of this run, in both modes at SS, TT
+and FF, with the configuration and pending list of commit 50a5351::
+
+  SIGNOFF FAIL sxe (not signed off): 24 passed; failed: rtl; open: slack, clocks,
+  electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+  figures: synth_cells=60322 die_area_um2=39508 core_area_um2=37763 cell_area_um2=9426.1
+  wire_length_um=5.1516e+05 power_mw=65.861 setup_slack_ns=0.000986 hold_slack_ns=-0.011763
+
+The ``rtl`` failure is only the pending row that run r08's miss had left:
+the registers match on this netlist, and the row is gone. Structure passes
+with the reserved bits listed, and DRC, LVS, equivalence, crossings, IR
+drop (VDD 1.97%, VSS 2.19% against 3%), gate-level simulation and power
+(65.9 mW on the workload at TT) pass as on run r08. The open items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - ``slack``
+     - hold -11.8 ps at FF in both modes, 4 of 17,604 endpoints; setup +1.0 ps at SS
+     - scan paths into capture registers whose clock comes late on a long leaf
+   * - ``clocks``
+     - clock-pin slew up to 248.1 ps at TT, 181 of 8,166 pins over 60 ps;
+       one port register 50.8 ps from the mean against 47.05 ps
+     - leaf clock nets that global routing takes on M2 and M3 round the macros
+   * - ``electrical``
+     - 683 ps of slew at the scan enable trunk buffers' inputs, 61 pins at SS
+     - the port buffer's long wires to the 8 trunk buffers; repair after global
+       routing passes them by because ``scan_en`` is held by case analysis
+   * - ``record``
+     - no row in ``runs/signoff.csv``
+     - not yet recorded
+
+Project checks on the same database and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make clock-report``, func and shift, SS
+     - ``clk`` 215.8 to 406.3 ps (mean 302.4, skew 190.5) against 350 ps:
+       FAIL; ``ctl_clk`` 305.6 to 314.6 ps against 420 ps
+   * - ``make clock-report``, func and shift, FF
+     - ``clk`` 138.8 to 302.2 ps, ``ctl_clk`` 192.5 to 198.9 ps: within the caps
+   * - ``make cell-check``
+     - 67,651 standard cells, SLVT 11.81% against 28%, gated flops 98.43%: PASS
+   * - ``make scan-check``
+     - 32 chains, longest 260 flops, all shifted in simulation: PASS
+   * - ``make power-check`` (typical, extracted)
+     - standard cells 23.39 mW at full load; idle 11.1% against 15%, partial
+       load 56.3% against 60%, half-valid sources 80.4% (information);
+       macros 10.6 mW, an estimate: PASS
+   * - ``make floorplan-check``
+     - utilization 53.4% at the start: PASS
+   * - ``make x-check``
+     - no control output unknown after reset: PASS
+
+The timing ECO (``flow/eco.tcl``) ran on this database: with extracted
+parasitics it found 85 hold endpoints within its 10 ps margin, inserted
+15 hold buffers, and released 88 new or resized cells and 176 nets, but its detailed route
+reached 1,357,252 markers at 60% of its first pass, as if the other nets had
+lost their global-route guides in the reloaded database, and was stopped.
+It has no result, and ``make signoff`` now judges the flow's own final
+stages when the ECO fails.

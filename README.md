@@ -8,16 +8,19 @@ for display time on two AXI4-Stream outputs. It holds three pixel lanes, nine
 single-port SRAM macros, explicit clock gates on every pipeline stage and full
 scan.
 
-![Final layout of run r08, cells only](runs/r08_route.png)
+![Final layout of run r10, cells only](runs/r10_route.png)
 
 The design is **not signed off**. The RTL is frozen (see below), CI passes,
-and one layout has been taken to GDS and through a whole `signoff` run in
-both modes (run r08): DRC, LVS, IR drop, equivalence, crossings, power and
-23 groups in all passed, and rtl, structure, slack, clocks, electrical and
-record failed. Each miss, its cause and what has been done about it stand in
-`runs/r08_route.rst` and `signoff/pending`. Run r10 rebuilt the clock tree
-(SLVT buffers, ICGx4 gates, root at the pin) and the scan enable tree that
-r08's misses called for, and is the layout now being routed.
+and two layouts have been taken to GDS and through a whole `signoff` run in
+both modes. The current one, run r10 (SLVT clock tree with ICGx4 gates, root
+at the pin, a scan enable tree), passed 24 groups, DRC, LVS, IR drop,
+equivalence, crossings, gate-level simulation and power among them, with
+setup met at SS (+1.0 ps). Open: hold -11.8 ps at FF on 4 endpoints,
+clock-pin slew and `clk` insertion on leaf clock nets that global routing
+takes round the macros, the scan enable trunk's slew, and the figures
+record. The scripted timing ECO did not yet work on the routed database.
+Each open item, its figure and cause stand in `signoff/pending` and
+`runs/r10_clock_tree.rst`.
 
 ## RTL freeze and outline
 
@@ -32,19 +35,19 @@ target: die 250.56 by 157.68 um (39,508.3 um2), core 246.24 by 153.36 um
 | --- | --- | --- | --- |
 | Sustained throughput, reference workload | at least 1.6 pixels a cycle | 2.14 | bench `workload`, signoff `bench` |
 | First output beat after a band's last input beat | at most 22 cycles | 20 | bench `workload` |
-| Standard cells | about 50,000 (sign-off `size` ceiling 1.5 times the plan) | 61,896 synthesized, 69,812 final (r08) | r08 |
-| Setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | no violation | -36.1 ps extracted (r08); -2.9 ps at global route (r10) | r08, r10 |
-| Hold at FF, 8 ps uncertainty | no violation | +4.1 ps extracted (r08); -19.4 ps at global route (r10) | r08, r10 |
-| Clock insertion delay, SS | at most 350 ps (`clk`), 420 ps (`ctl_clk`) | 511.6 and 481.0 ps extracted, RVT tree (r08, missed); 346.4 and 310.6 ps with placement wires, SLVT tree (r10) | r08, r10, `make clock-report` |
-| Clock-pin slew at TT | at most 60 ps (signoff `clocks`) | 140.8 ps, 147 pins over (r08) | r08 |
-| Utilization at the start | 54% | 53.3%, core 246.24 by 153.36 um | r07, r10 |
-| SLVT share of cells | at most 28% | 10.5% final (r08) | r08, `make cell-check` |
-| Flops behind clock gates | at least 90% | 98.4% final (r08) | r08, `make cell-check` |
-| Scan chains | at most 500 flops each | 32 chains, longest 248, every chain shifted in simulation (r08) | r08, `make scan-check` |
-| Static IR drop | at most 3% a rail | 1.60% VDD, 2.15% VSS | r08, signoff `ir` |
-| Power at full load | reported, no target | 62.3 mW at TT, macros as estimates | r08, signoff `power` |
-| Idle and partial-load power | at most 15% and 60% of full load | 8.8% and 55.1% of 20.24 mW, extracted, with the clock tree; 79.9% with sources valid in half the cycles at random (information) | r08, `make power-check` |
-| DRC, LVS | clean | clean | r08, signoff `drc`, `lvs` |
+| Standard cells | about 50,000 (sign-off `size` ceiling 1.5 times the plan) | 60,322 synthesized, 67,651 final | r10 |
+| Setup at SS, 941 ps, 5% OCV, 30 ps uncertainty | no violation | +1.0 ps, extracted | r10, signoff `slack` |
+| Hold at FF, 8 ps uncertainty | no violation | -11.8 ps on 4 endpoints, extracted (missed) | r10, signoff `slack` |
+| Clock insertion delay, SS | at most 350 ps (`clk`), 420 ps (`ctl_clk`) | `clk` 406.3 ps at most, 302.4 mean (missed); `ctl_clk` 314.6 ps | r10, `make clock-report` |
+| Clock-pin slew at TT | at most 60 ps (signoff `clocks`) | 248.1 ps, 181 of 8,166 pins over (missed) | r10, signoff `clocks` |
+| Utilization at the start | 54% | 53.4%, core 246.24 by 153.36 um | r10, `make floorplan-check` |
+| SLVT share of cells | at most 28% | 11.8% | r10, `make cell-check` |
+| Flops behind clock gates | at least 90% | 98.4% | r10, `make cell-check` |
+| Scan chains | at most 500 flops each | 32 chains, longest 260, every chain shifted in simulation of the final netlist | r10, `make scan-check` |
+| Static IR drop | at most 3% a rail | VDD 1.97%, VSS 2.19% | r10, signoff `ir` |
+| Power at full load | reported, no target | 65.9 mW at TT, macros as estimates | r10, signoff `power` |
+| Idle and partial-load power | at most 15% and 60% of full load | 11.1% and 56.3% of 23.39 mW, extracted; 80.4% with sources valid in half the cycles at random (information) | r10, `make power-check` |
+| DRC, LVS | clean | clean | r10, signoff `drc`, `lvs` |
 | Coverage, mutants | 90% lines and branches, mutant bars | 100% lines and branches; mutants passed | signoff `coverage`, `mutants` |
 
 ## Tools

@@ -179,7 +179,10 @@ drop (VDD 1.97%, VSS 2.19% against 3%), gate-level simulation and power
        routing passes them by because ``scan_en`` is held by case analysis
    * - ``record``
      - no row in ``runs/signoff.csv``
-     - not yet recorded
+     - recorded by a second whole run with ``--record`` on the same layout,
+       which wrote ``runs/signoff.csv`` (14 figures) and passed 25 groups;
+       its one failure was the pending row for ``record`` itself, since
+       removed
 
 Project checks on the same database and SPEF:
 

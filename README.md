@@ -17,8 +17,9 @@ at the pin, a scan enable tree), passed 24 groups, DRC, LVS, IR drop,
 equivalence, crossings, gate-level simulation and power among them, with
 setup met at SS (+1.0 ps). Open: hold -11.8 ps at FF on 4 endpoints,
 clock-pin slew and `clk` insertion on leaf clock nets that global routing
-takes round the macros, and the scan enable trunk's slew; with those on the
-pending list the run's verdict is open, not failed. The scripted timing ECO did not yet work on the routed database.
+takes round the macros, and the scan enable trunk's slew, all on the
+pending list; the last run's one failed check was the pending row for the
+figures record, which that run wrote and which is now removed. The scripted timing ECO did not yet work on the routed database.
 Each open item, its figure and cause stand in `signoff/pending` and
 `runs/r10_clock_tree.rst`.
 

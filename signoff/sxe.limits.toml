@@ -97,3 +97,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 1.6
+
+# Outline fixed at RTL freeze: die 250.56 by 157.68 um, from 54% starting utilization at about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 39508
+max = 39509

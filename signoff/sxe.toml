@@ -8,6 +8,7 @@ patience = 4
 [vars]
 flow = "build/flow"
 variant = "base"
+views = "build/views"
 
 [files]
 synth = "$flow/results/asap7/sxe/base/1_2_yosys.v"
@@ -130,3 +131,21 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Committed hand-off views, copied from make views by make views-commit.
+# Rebuilt views stand in $views, the Makefile's VIEWS.
+[[rebuilt]]
+committed = "views/sxe.lef"
+built = "$views/sxe.lef"
+
+[[rebuilt]]
+committed = "views/sxe_slow.lib"
+built = "$views/sxe_slow.lib"
+
+[[rebuilt]]
+committed = "views/sxe_typical.lib"
+built = "$views/sxe_typical.lib"
+
+[[rebuilt]]
+committed = "views/sxe_fast.lib"
+built = "$views/sxe_fast.lib"

@@ -64,20 +64,40 @@ eco: final
 	grep '^final: \|^eco ' $(FLOW_WORK)/logs/asap7/sxe/*/6_report.log $(FLOW_LOGS)/eco.log
 
 # Hand-off views
-VIEWS = build/views
+# The kit has one extraction model, so one SPEF serves every corner. The
+# typical corner is not one of the flow's, so its Liberty list is named here
+# and expanded by the ORFS make.
+VIEWS ?= build/views
+VIEWS_COMMITTED = sxe.lef sxe_slow.lib sxe_typical.lib sxe_fast.lib
 
 views: final
 	@mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-		$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner SXE_VIEWS=$(VIEWS) || exit 1; \
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/sxe.gds
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/sxe.spef
+	for corner in slow typical fast; do \
+		$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+			SXE_VIEWS=$(VIEWS) SXE_VIEWS_RESULTS=$(FINAL_RESULTS) || exit 1; \
 		tail -n 1 $(FLOW_LOGS)/views_$$corner.log | grep -qx "views: $$corner done" || \
 			{ echo "views failed at the $$corner corner, see $(FLOW_LOGS)/views_$$corner.log"; exit 1; }; \
 	done
-	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/sxe.gds
-	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/sxe.v
-	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/sxe.spef
-	cp constraints/sxe_func.sdc constraints/sxe_shift.sdc $(VIEWS)/
+	for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=flow/views_constraints.tcl RUN_LOG_NAME_STEM=views_$$mode CORNERS="slow fast" \
+			SXE_VIEWS_MODE=$$mode SXE_VIEWS=$(VIEWS) SXE_VIEWS_RESULTS=$(FINAL_RESULTS) || exit 1; \
+		tail -n 1 $(FLOW_LOGS)/views_$$mode.log | grep -qx "views: $$mode done" || \
+			{ echo "views failed in $$mode mode, see $(FLOW_LOGS)/views_$$mode.log"; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_views.py $(VIEWS)
+	$(PYTHON) scripts/check_views.py --self-test $(VIEWS)
 	ls -l $(VIEWS)
+
+# Refresh the committed abstract and timing models from checked views
+.PHONY: views-commit
+
+views-commit:
+	$(PYTHON) scripts/check_views.py $(VIEWS)
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(VIEWS_COMMITTED)) views/
 
 # Clock insertion and skew on the final layout, each mode at each corner
 CLOCK_CAPS ?= clk 350 ctl_clk 420
@@ -114,16 +134,17 @@ route-trial:
 		SXE_TRIAL_ADJUST="$(TRIAL_ADJUST)" | grep '^route trial:'
 
 # Rebuild from the sources through GDS and judge the result. Every step runs,
-# and the target fails if any of them failed.
+# and the target fails if any of them failed. From a clean checkout every
+# stage is built; in a kept build folder a stage is built again when the
+# content of one of its inputs has changed (scripts/restamp.sh).
 signoff:
-	rm -rf $(FLOW_WORK)
 	$(MAKE) --no-print-directory final FLOW_WORK=$(FLOW_WORK)
 	@status=0; \
 	$(MAKE) --no-print-directory eco FLOW_WORK=$(FLOW_WORK) || status=1; \
 	variant=base; [ -f $(ECO_RESULTS)/6_final.odb ] && variant=eco; \
-	echo "make signoff: judging the $$variant variant"; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) -D variant=$$variant -j $(NUM_CORES) --out build/signoff/sxe || status=1; \
 	$(MAKE) --no-print-directory views FLOW_WORK=$(FLOW_WORK) || status=1; \
+	echo "make signoff: judging the $$variant variant"; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) -D variant=$$variant -D views=$(VIEWS) -j $(NUM_CORES) --out build/signoff/sxe || status=1; \
 	$(MAKE) --no-print-directory clock-report FLOW_WORK=$(FLOW_WORK) || status=1; \
 	$(MAKE) --no-print-directory x-check || status=1; \
 	$(MAKE) --no-print-directory scan-check FLOW_WORK=$(FLOW_WORK) || status=1; \
@@ -230,4 +251,4 @@ cell-check:
 	scripts/cell_check.sh $(MEASURE_DB)
 
 power-check:
-	scripts/power_check.sh $(MEASURE_DB) "$(POWER_SPEF)" build/measure/power
+	scripts/power_check.sh $(MEASURE_DB) "$(POWER_SPEF)" $(or $(POWER_WORK),build/measure/power)

@@ -12,24 +12,29 @@ fail() {
 design=${1:-}
 spef=${2:-}
 work=${3:-build/scripts-dv/power}
+limits=${POWER_LIMITS:-signoff/sxe.limits.toml}
+parallel=${POWER_JOBS:-3}
 if [ -z "$design" ]; then
-  echo "usage: scripts/power_check.sh DATABASE.odb|NETLIST.v [SPEF] [WORK_FOLDER]"
+  echo "usage: scripts/power_check.sh DATABASE.odb|NETLIST.v SPEF [WORK_FOLDER]"
   fail "no database or netlist named"
 fi
 [ -f "$design" ] || fail "$design does not exist"
-[ -z "$spef" ] || [ -f "$spef" ] || fail "$spef does not exist"
-case "$design" in
-  *.odb) ;;
-  *) [ -n "$spef" ] || fail "a netlist has no placement, so it needs a SPEF" ;;
-esac
+[ -n "$spef" ] || fail "no SPEF named, and the figures need the extracted parasitics of the final layout"
+[ -s "$spef" ] || fail "$spef does not exist or is empty"
+[ -f "$limits" ] || fail "$limits does not exist"
 mkdir -p "$work"
+rm -f "$work"/*.result
 models="models/ICGx1_ASAP7_75t_R.sv models/fakeram_256x128.sv models/fakeram7_256x34.sv"
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-if [ -n "$spef" ]; then
-  echo "power check: $design with parasitics from $spef"
-else
-  echo "power check: $design with parasitics estimated from placement, no SPEF given"
-fi
+echo "power check: $design with parasitics from $spef, $parallel jobs at a time, results in $work"
+
+# Check the parasitics and the macros' assumed power before the long steps
+POWER_RUN=inputs POWER_DESIGN="$design" POWER_SPEF="$spef" POWER_SAIF= POWER_RESULT="$work/inputs.result" \
+  POWER_SDC=constraints/sxe_func.sdc \
+  openroad -no_init -no_splash -threads 1 -exit scripts/power_report.tcl > "$work/inputs.log" 2>&1 ||
+  { grep '^power inputs' "$work/inputs.log"; fail "the inputs were refused, see $work/inputs.log"; }
+grep '^power inputs' "$work/inputs.log"
+python3 scripts/power_ratios.py "$work" --limits "$limits" --macros-only || fail "the macros' assumed power is incomplete"
 
 # Write the netlist that is simulated and analysed
 NETLIST_INPUT="$design" NETLIST_OUTPUT="$work/sxe_power.v" \
@@ -43,7 +48,7 @@ python3 scripts/cell_models.py "$work/sxe_power.v" "$work/cells.v" --project-mod
 echo "power check: building the gate-level bench in $work/obj (about 10 minutes)"
 start=$SECONDS
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
-  --trace-saif --trace-underscore --top-module sxe_power_top -Mdir "$work/obj" -o power_sim -j 3 \
+  --trace-saif --trace-underscore --top-module sxe_power_top -Mdir "$work/obj" -o power_sim -j "$parallel" \
   --x-initial unique --output-split-cfuncs 1000 \
   "$work/cells.v" $models "$work/sxe_power.v" rtl/sxe_pkg.sv $bench tests/power/sxe_power_top.sv \
   > "$work/build.log" 2>&1 || fail "the bench did not build, see $work/build.log"
@@ -64,10 +69,10 @@ simulate() {
   "$work/obj/power_sim" +verilator+seed+1 ${plusargs[$run]} +saif="$work/$run.saif" > "$work/$run.log" 2>&1
 }
 
-echo "power check: simulating $runs, three at a time"
+echo "power check: simulating $runs, $parallel at a time"
 start=$SECONDS
 for run in $runs; do
-  while [ "$(jobs -rp | wc -l)" -ge 3 ]; do
+  while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
     wait -n
   done
   echo "power check: run $run: ${plusargs[$run]}"
@@ -97,10 +102,9 @@ analyse() {
     openroad -no_init -no_splash -threads 1 -exit scripts/power_report.tcl > "$work/$run.power.log" 2>&1
 }
 
-echo "power check: analysing the runs, three at a time"
-rm -f "$work"/*.result
+echo "power check: analysing the runs, $parallel at a time"
 for run in $runs; do
-  while [ "$(jobs -rp | wc -l)" -ge 3 ]; do
+  while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
     wait -n
   done
   analyse "$run" &
@@ -108,14 +112,13 @@ done
 wait
 for run in $runs; do
   grep -E '^power ' "$work/$run.power.log" || echo "power check: no power report for $run, see $work/$run.power.log"
-  if [ -f "$work/$run.result" ]; then
-    window=$(grep '^POWER WINDOW end' "$work/$run.log")
-    opening=$(grep '^POWER WINDOW start' "$work/$run.log")
-    echo "window_first $(echo "$opening" | sed -E 's/.*start cycle ([0-9]+) .*/\1/')" >> "$work/$run.result"
-    echo "window_last $(echo "$window" | sed -E 's/.*end cycle ([0-9]+) .*/\1/')" >> "$work/$run.result"
-    echo "window_cycles $(echo "$window" | sed -E 's/.* cycles ([0-9]+) .*/\1/')" >> "$work/$run.result"
-  fi
+  [ -f "$work/$run.result" ] || fail "run $run has no power result, see $work/$run.power.log"
+  window=$(grep '^POWER WINDOW end' "$work/$run.log")
+  opening=$(grep '^POWER WINDOW start' "$work/$run.log")
+  echo "window_first $(echo "$opening" | sed -E 's/.*start cycle ([0-9]+) .*/\1/')" >> "$work/$run.result"
+  echo "window_last $(echo "$window" | sed -E 's/.*end cycle ([0-9]+) .*/\1/')" >> "$work/$run.result"
+  echo "window_cycles $(echo "$window" | sed -E 's/.* cycles ([0-9]+) .*/\1/')" >> "$work/$run.result"
 done
 
-python3 scripts/power_ratios.py "$work" || fail "see $work"
+python3 scripts/power_ratios.py "$work" --limits "$limits" || fail "see $work"
 echo "power check: PASS"

@@ -1,108 +1,350 @@
 Integration notes
 =================
 
-``sxe`` is a flat hard macro that sits between the render compositor, which
-feeds its west edge, and the display pipe, which takes its east edge. The
-render engine's field tiles and the AXI4-Lite register port enter at the
-north edge. This page lists what you need to place and connect it.
+``sxe`` is a flat hard macro of 250.56 by 157.68 um that sits between the
+render compositor, which feeds its west edge, and the display pipe, which
+takes its east edge. The render engine's field tiles and the AXI4-Lite
+register port enter at the north edge, and the scan pins leave at the south
+edge. Nine SRAM macros stand in a row along the south edge, and the logic
+fills the band above them.
+
+The figures on this page come from run r10, the final layout of the current
+release draft, which is not signed off. The release notes list what is still
+open.
+
+Pins
+----
+
+Every signal pin is on M4 (west and east edges) or M5 (north and south
+edges). Positions are from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 44
+
+   * - Ports
+     - Edge
+     - Pins
+     - Span in run r10
+   * - ``s_axis_left_*``
+     - west
+     - 132
+     - y = 87.76 to 156.01 um
+   * - ``s_axis_hist_*``
+     - west
+     - 132
+     - y = 87.28 to 156.88 um
+   * - ``m_axis_left_*``
+     - east
+     - 132
+     - y = 101.58 to 148.81 um
+   * - ``m_axis_right_*``
+     - east
+     - 132
+     - y = 99.85 to 146.22 um
+   * - ``s_axis_field_*``
+     - north
+     - 68
+     - x = 112.52 to 122.22 um, above the field macro
+   * - ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``
+     - north
+     - 4
+     - x = 127.98 to 128.27 um, at the centre of the edge
+   * - ``s_axil_*``
+     - north
+     - 106
+     - x = 128.36 to 205.26 um
+   * - ``scan_in``, ``scan_out``
+     - south
+     - 64
+     - x = 23.15 to 229.45 um, eight chains in each of the four macro channels
+   * - ``scan_en``
+     - south
+     - 1
+     - x = 87.37 um
+
+The stream pins stay above the macro row on both sides. The flow places the
+pins by these regions, so exact positions can move between runs, and the LEF
+abstract is the reference.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 65
+   :widths: 15 15 70
 
    * - Port
      - Period
      - Requirement
    * - ``clk``
      - 941 ps
-     - core clock, root of the block's tree at the north-centre pin
+     - core clock, root of the block's tree beside its pin
    * - ``ctl_clk``
      - 1,882 ps
-     - ``clk`` divided by two outside the block, rising edges aligned to
-       rising edges of ``clk`` at the two ports within 20 ps at every corner
+     - ``clk`` divided by two outside the block, with rising edges aligned
+       to rising edges of ``clk``
 
-The two clocks are one timing domain inside the block, with single-cycle
-paths between them and no synchronizer, so you must keep the skew between
-the two clock ports within 20 ps. The block's constraints add these 20 ps to
-the uncertainty of every path between the clocks. The block's clock
-insertion delay is at most 350 ps on ``clk`` and 420 ps on ``ctl_clk``, so
-that it balances with the compositor and the display pipe across their
-single-cycle interfaces.
+The two clocks form one timing domain inside the block, with single-cycle
+paths between them and no synchronizer. You must keep the skew between the
+``clk`` and ``ctl_clk`` ports within 20 ps at every corner. The block's
+constraints add these 20 ps to the uncertainty of every path between the
+clocks. In scan shift both ports take the tester's 100 MHz clock in phase,
+and ``scan_en`` is 1.
 
-In scan shift both clock ports take the tester's 100 MHz clock in phase, and
-``scan_en`` is 1.
+The specification caps the insertion delay at 350 ps on ``clk`` and 420 ps
+on ``ctl_clk``, so that the block balances with the compositor and the
+display pipe. The table gives the arrival at the registers' clock pins in
+run r10, from ``make clock-report`` on the extracted layout with the
+constraints' own port drivers and derates. Both modes give the same figures.
+The clock report does not run at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 20 20 25
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - ``clk``
+     - SS
+     - 215.8
+     - 302.4
+     - 406.3, over the cap
+   * - ``clk``
+     - FF
+     - 138.8
+     - 208.3
+     - 302.2
+   * - ``ctl_clk``
+     - SS
+     - 305.6
+     - 310.5
+     - 314.6
+   * - ``ctl_clk``
+     - FF
+     - 192.5
+     - 195.5
+     - 198.9
+
+The earliest ``clk`` pin at both corners is an SRAM clock pin. The latest
+are capture registers on leaf nets that global routing takes round the
+macros, which is an open item. ``ctl_clk`` is delayed at its pin so that its
+registers' mean arrival meets that of ``clk``.
+
+Port budgets count from the mean clock arrival at the block's registers as
+``signoff`` measures it. To balance your clock against the block, use these
+means from the sign-off run of run r10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 281.2
+     - 223.3
+     - 193.9
+   * - ``ctl_clk``
+     - 291.8
+     - 221.5
+     - 184.1
 
 Resets
 ------
 
 ``rst_n`` and ``ctl_rst_n`` are active low and synchronous. Your reset
-controller must deassert each on an edge of its own clock, and hold
-``rst_n`` low for at least 8 ``clk`` cycles and ``ctl_rst_n`` for at least 4
-``ctl_clk`` cycles. A core reset keeps the configuration, and the input
-streams realign at the next frame start that your sources mark with
-``tuser``. A control reset returns the registers to their defaults, and the
-engine stops after the frame in progress until software sets ``ENABLE``.
-
-Port budgets and edges
-----------------------
+controller must deassert each on an edge of its own clock and hold it low
+for at least the length in the table. A ready output is low in every cycle
+in which the reset of its domain is low at the port, so no port accepts a
+transfer during a reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 20 38
+   :widths: 15 20 65
 
-   * - Interface
-     - Edge
-     - Budget outside the block
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Clears the pipeline and the streams, and keeps the configuration. The
+       input streams realign at the next frame start that your sources mark
+       with ``tuser``.
+   * - ``ctl_rst_n``
+     - 4 ``ctl_clk`` cycles
+     - Returns the registers to their defaults. The engine stops after the
+       frame in progress until software sets ``ENABLE``.
+
+Port budgets
+------------
+
+A budget is the part of the period that your logic may use outside the
+block, for inputs before the block's register and for outputs after it. The
+minimum delay outside is 0 ps on every port. Every port is timed with a
+``BUFx4_ASAP7_75t_R`` driver and a 10 fF load, with 30 ps of setup and 8 ps
+of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 22 32
+
+   * - Ports
+     - Clock
+     - Budget outside
      - Note
    * - ``s_axis_left_*``, ``s_axis_hist_*``
-     - west
+     - ``clk``
      - 380 ps
      - compositor
    * - ``s_axis_field_*``
-     - north
+     - ``clk``
      - 515 ps
      - render engine, farther away
    * - ``m_axis_left_*``, ``m_axis_right_*``
-     - east
+     - ``clk``
      - 425 ps
      - display pipe, ``tready`` included
    * - ``s_axil_*``
-     - north
-     - 940 ps of ``ctl_clk``
+     - ``ctl_clk``
+     - 940 ps
      - register port
-   * - ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``
-     - north centre
-     - resets 200 ps (``rst_n``) and 700 ps (``ctl_rst_n``)
-     - ``rst_n`` also gates the input ready outputs directly
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - south
-     - 2 ns of the 10 ns shift clock
-     - 32 chains
+   * - ``rst_n``
+     - ``clk``
+     - 200 ps
+     - also forces the input ready outputs low through one gate
+   * - ``ctl_rst_n``
+     - ``ctl_clk``
+     - 700 ps
+     - also forces the AXI4-Lite ready outputs low
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 470.5 ps in functional mode, 2 ns of the 10 ns shift clock
+     - ``scan_en`` is held at 0 in functional mode
 
-Budgets count from the mean clock arrival at the block's registers. Every
-port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
+Every input is captured in a flop beside its pin and every output comes from
+one, so the block's side of a port path is short. Sign-off holds the clock
+of every port register within 47.05 ps of the mean. In run r10 one register
+on a scan port path reads 50.8 ps from the mean at SS, which is open.
 
 Power
 -----
 
-The block's supply pins are its M9 straps, ``VDD`` and ``VSS``. Signals use
-M1 to M7, and M8 and M9 carry only power, so you can route over the block
-on neither. The static IR-drop figure of the block assumes feed points at
-bump sites along the M9 straps at the pitch that the power-grid record gives,
-and 3.5 mW for each SRAM macro. The block's own drop is counted against 3% a
-rail, so a drop in the SoC grid above it comes on top.
+The block has one supply, ``VDD`` and ``VSS``, and its supply pins are its
+M9 straps. Each rail has 23 vertical M9 straps, 1.6 um wide and 153.38 um
+long, at a pitch of 10.8 um. Their centres lie at 6.86 + 10.8k um (``VDD``)
+and 4.86 + 10.8k um (``VSS``) from the die's west edge, for k = 0 to 22.
+Under them run M8 straps of the same width and pitch, at the same offsets
+from the south edge, with M7 straps every 21.6 um, M5 and M6 straps every
+5.4 um and M1 and M2 rails in every row. The macros take their supply from
+M5 straps over their M4 rails.
 
-SRAM views
-----------
+You reach the grid only from above, on the M9 straps. Land your bumps, or
+your own M9 straps, on the block's straps at the bump sites below. M8 has no
+pin, and the block joins it to M9 wherever straps of one rail cross. M8 and
+M9 carry only power, and M1 to M7 are the block's, so you can route no
+signal over the block.
 
-The nine macros are the kit's ``fakeram_256x128`` and ``fakeram7_256x34``,
-which have typical-only Liberty views (218 ps clock to output, 50 ps setup
-and hold) and no GDS. Timing carries a 10% derate on them, and every timing
-and power figure that rests on them is an estimate. The macros stay black
-boxes in the block's GDS, and you must replace them with real memories of the
-same footprint and pins. The kit's behavioural model of these macros ORs each
-write into the old word. The project's own models overwrite, as a real
-memory does, and every simulation of the block uses them.
+The static IR-drop figure assumes one bump of 16 um for each rail every
+54 um in both directions. Each bump spans two straps of its rail and feeds
+each at three points 6 um apart, 72 feed points a rail. The centres, from
+the die's lower-left corner, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 33.86, 87.86, 141.86, 195.86
+     - 40, 94, 148
+   * - ``VSS``
+     - 64.26, 118.26, 172.26, 226.26
+     - 13, 67, 121
+
+If your bump map differs, the drop below does not hold, and the block must
+be analysed again with your sites.
+
+The specification allows a static drop of 3% of the supply on each rail,
+and the drops of the SoC grid and the block add. In run r10 the block's own
+drop, at the typical corner (0.7 V) on the full-load workload, takes the
+following share of that budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 20 25
+
+   * - Rail
+     - Drop
+     - Share of 3%
+     - Left for the SoC
+     - Worst point
+   * - ``VDD``
+     - 1.97% (13.8 mV)
+     - 66%
+     - 1.03%
+     - a ``clk`` leaf buffer at (52.7, 84.5) um
+   * - ``VSS``
+     - 2.19% (15.3 mV)
+     - 73%
+     - 0.81%
+     - an SRAM macro at (10.5, 44.1) um
+
+These drops are estimates. They were computed at 65.9 mW, in which each
+SRAM macro counts with its typical-only view's power plus the
+specification's assumed 3.5 mW, so they err high. ``make power-check`` gives
+the full-load power with the assumed 3.5 mW in place of the views' figure.
+
+SRAM models
+-----------
+
+The nine macros are the kit's ``fakeram_256x128`` (eight) and
+``fakeram7_256x34`` (one). Their Liberty views are typical only, with 218 ps
+from clock to output and 50 ps of setup and hold, and they have no GDS.
+Timing carries a 10% derate on them, and every timing, power and IR-drop
+figure that rests on them is an estimate. The macros stay black boxes in
+the block's GDS, and you must replace them with real memories of the same
+footprint and pins.
+
+The kit's behavioural model of these macros ORs each write into the old
+word. The project's own models overwrite, as a real memory does, and every
+simulation of the block uses them. Use them, not the kit's, in any
+simulation that includes the block's netlist.
+
+What the Liberty models leave out
+---------------------------------
+
+The block's Liberty models describe functional mode at the boundary only:
+setup and hold of each input against its clock, clock to output, and the
+arcs from each reset to the ready outputs that it forces low. They leave
+out:
+
+* power, both dynamic and leakage, and the supply pins,
+* the paths between the block's own registers, which the block's sign-off
+  covers,
+* scan shift mode, which the shift constraints and the netlist cover.
+
+Because every port is registered beside its pin, no arc of these models
+passes through an SRAM macro.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final layout into
+``build/views``:
+
+* GDS,
+* LEF abstract,
+* Liberty at SS, TT and FF,
+* netlists with and without supply pins,
+* SPEF for each corner, one file, since the kit has one extraction model,
+* a standalone SDC for each mode.
+
+The LEF and the Liberty files are also committed under ``views/``.

@@ -6,7 +6,9 @@ left-eye frame, the previous right-eye output and one motion and disparity
 field, and produces the left-eye and right-eye frames for display time. The
 SoC has one engine, between the render compositor and the display pipe. It is
 hardened as one flat ASAP7 block, ``sxe``, clocked at 1.0625 GHz (941 ps), with
-about 50,000 standard cells and nine single-port SRAM macros.
+three pixel lanes and nine single-port SRAM macros. Run r10 has 60,322
+standard cells after synthesis and 67,651 in its final layout, in place of
+the first estimate of about 50,000. The reason is given under Size.
 
 The frame is processed in bands of 16 rows by 256 pixels. For every band the
 engine first loads the band's left-eye pixels, the matching band of the
@@ -57,7 +59,7 @@ Terms and formats
    * - ``LANES``
      - number of pixel lanes, a package parameter from 3 to 6. It is 3 in
        this build, the count whose first synthesis came nearest the planned
-       50,000 cells (66,488 cells, against 81,416 at four lanes).
+       50,000 cells (run r01: 66,488 cells, against 81,416 at four lanes).
 
 In the formulas below ``>>`` is an arithmetic shift to the right (a division
 by a power of two that rounds towards minus infinity), and ``&`` is a bitwise
@@ -500,6 +502,25 @@ macros over the core). The plan's estimate at ``LANES`` = 4 is 8,700 um2 of
 cells with scan flops and 11,611 um2 of macros, a core of about
 37,600 um2, or 245 by 153 um. The flow computes the outline from the
 synthesized netlist, and the outline is fixed at RTL freeze.
+
+Size
+~~~~
+
+The first estimate of about 50,000 standard cells was made for four lanes.
+The first synthesis of the full RTL gave 81,416 cells at four lanes and
+66,488 at three (run r01), so ``LANES`` is 3, the fewest lanes that this
+specification allows. The lane pipe holds most of the cells, and its
+bilinear filters hold about 60% of the pipe's cells and its bank captures
+about 25%. Both grow with every lane, so no allowed lane count reaches the
+estimate. Three lanes still sustain 2.137 output pixels a cycle on the
+reference workload in run r10, against the 1.6 required.
+
+The pipeline changes that met the 941 ps period (runs r04 and r07) brought
+the synthesized count down to 60,322 standard cells in run r10. The clock
+tree and timing repair then add buffers, and run r10's final layout has
+67,651 standard cells, tap and fill cells not counted. Its final report
+lists 1,395 clock buffers, 702 clock inverters and 8,824 timing repair
+buffers among them.
 
 RTL freeze
 ~~~~~~~~~~

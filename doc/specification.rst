@@ -575,8 +575,16 @@ buffers included), and each gate drives its registers through two or three
 buffer levels; the stall copies sit at the median
 of the gates that they enable. The macro clock pins hang on the register
 tree: they are taken off before the tree and joined to their gated clocks
-after it. ``ctl_clk`` is delayed at its pin until its registers' mean
-arrival meets that of ``clk``. The planned insertion was 300 ps at the slow
+after it. A leaf net whose sinks lie in more than one space of the macro
+row (a channel, a gap behind a macro, or the band above) gets one buffer for
+each space after the tree is built. The net above those buffers then drives
+buffers only, and the router keeps such nets on the clock layers (M4 to M7)
+over the macros, where a leaf net would take M2 and M3 round them (run r10
+had 185 register clock pins over 60 ps of slew at global route, run r15 had
+10). The double-spacing rule that the tree builder gives each tree's root net
+stays on clock nets that span 40 um or more; the short roots behind the
+gates route without it. ``ctl_clk`` is delayed at its pin until its
+registers' mean arrival meets that of ``clk``. The planned insertion was 300 ps at the slow
 corner; run r10 put the ``clk`` registers at 311 ps on average with
 placement wires. The grid has M1 and M2 rails, M5 straps over the macros to
 their M4 supply pins and a mesh on M6 to M9.

@@ -90,6 +90,10 @@ export SXE_SCAN_CHAIN_LIMIT   = 500
 # scan_en tree, from the leaves up: a BUFx6f for each 48 pins, a BUFx12f for
 # each 12 leaves and one for each 4 branches
 export SXE_SCAN_ENABLE_LEVELS = {BUFx6f_ASAP7_75t_R 48} {BUFx12f_ASAP7_75t_R 12} {BUFx12f_ASAP7_75t_R 4}
+# Trunk wires above the leaves get a repeater every 60 um. The port buffer's
+# eight unrepeated branches reached 683 ps of slew at SS after extraction in
+# run r10, against 320 ps.
+export SXE_SCAN_ENABLE_SPAN   = 60
 
 # Clock tree
 # Timing repair after the tree runs in the hook, once the functional
@@ -109,6 +113,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -macro_clustering_size 16 -macro_clustering_max_diameter 80
 export SXE_CLOCK_GATE_CELL    = ICGx4_ASAP7_75t_SL
 export SXE_CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_SL
+export SXE_CLOCK_SPLIT_CELL   = BUFx12_ASAP7_75t_SL
 export SXE_CLOCK_WIRE_LAYER   = M5
 export SXE_STALL_PATTERN      = u_lanes.u_arbiter.stall*
 export HOLD_SLACK_MARGIN      = 15

@@ -1,6 +1,7 @@
 # Timing repair after the clock tree
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Join the SRAM clock pins to their gated clocks again
 foreach {inst_name net_name} $::sxe_sram_clocks {
@@ -8,11 +9,110 @@ foreach {inst_name net_name} $::sxe_sram_clocks {
 }
 utl::info FLW 961 "cts: [expr {[llength $::sxe_sram_clocks] / 2}] SRAM clock pins joined to their gated clocks"
 
+# Clear the spacing rule on short clock nets
+# The tree builder gives the root net of every tree, gated ones too, the
+# double-spacing rule. Behind a clock gate those nets span a few tens of
+# microns at most, and forty of them in the field unit's densest spot held
+# run r10's detailed route for six passes. The rule stays where a net spans
+# 40 um or more, the trunks of clk and ctl_clk among them.
+set cleared 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] < 40 * [$block getDbUnitsPerMicron]} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  } else {
+    incr kept
+  }
+}
+utl::info FLW 964 "cts: spacing rule cleared on $cleared short clock nets, kept on $kept"
+
+# Split leaf clock nets that cross the macro row
+# Leaf nets take the signal layers, so a leaf whose sinks lie in two spaces
+# of the macro row went round or over a macro on M2 to M4 (309 ps of slew in
+# run r10). Each space's sinks get a buffer of their own, which leaves the net
+# above them with buffers only, and the router keeps such nets on the clock
+# layers, over the macros.
+set row_top 0
+set row_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match "*u_field_sram*" [$inst getName]]} {
+    set box [$inst getBBox]
+    set row_top [expr {max($row_top, [$box yMax])}]
+    lappend row_edges [$box xMax]
+  }
+}
+proc sxe_space {inst} {
+  upvar row_top row_top row_edges row_edges
+  set box [$inst getBBox]
+  if {[$box yMin] >= $row_top} {
+    return open
+  }
+  set space 0
+  foreach edge $row_edges {
+    if {$edge <= [$box xMin]} {
+      incr space
+    }
+  }
+  return $space
+}
+estimate_parasitics -placement
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set sinks 0
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] in {CLK clk} && ![string match ICG* [[$inst getMaster] getName]]} {
+      incr sinks
+    }
+    dict lappend groups [sxe_space $inst] $iterm
+  }
+  if {!$sinks} {
+    continue
+  }
+  set spaces [lsearch -all -inline -not [lsort -unique [concat [dict keys $groups] [sxe_space [$driver getInst]]]] open]
+  if {[llength $spaces] < 2} {
+    continue
+  }
+  $net setSigType CLOCK
+  dict for {space iterms} $groups {
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    insert_buffer -buffer_cell $::env(SXE_CLOCK_SPLIT_CELL) -load_pins $pins -location [list $x $y] \
+      -buffer_name clksplit -net_name clksplit
+    [[lindex $iterms 0] getNet] setSigType CLOCK
+    incr split_buffers
+  }
+  incr split_nets
+}
+utl::info FLW 965 "cts: $split_nets leaf clock nets crossing the macro row split with $split_buffers buffers"
+
 # Move each clock's root buffer to its pin
 # The tree builder puts the root at the centre of its sinks, so the port's
 # outside driver charged about 150 um of wire (52 ps in run r10's trials).
 # At the pin the root buffer drives that wire instead.
-set dbu [$block getDbUnitsPerMicron]
 foreach port_name {clk ctl_clk} {
   set port [$block findBTerm $port_name]
   set box [$port getBBox]

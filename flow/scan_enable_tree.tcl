@@ -86,4 +86,59 @@ proc sxe_scan_enable_tree {port_name levels} {
     incr level
   }
   utl::info FLW 983 "scan enable tree: buffers from the leaves up: [join $counts {, }]"
+
+  # Repeat the trunk. Repair passes by these nets once scan_en is held by case
+  # analysis, and the port buffer's net alone spans the die.
+  set repeaters [sxe_repeat_trunk [[lindex $port_loads 0] getInst] [lindex $levels end 0] $::env(SXE_SCAN_ENABLE_SPAN)]
+  utl::info FLW 984 "scan enable tree: $repeaters trunk repeaters"
+}
+
+# Centre of an instance in microns
+proc sxe_centre {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Put repeaters on every wire between tree buffers that is longer than $span
+# um, from the port buffer down to the leaf buffers, and return how many
+proc sxe_repeat_trunk {driver cell span} {
+  set count 0
+  set net [[$driver findITerm Y] getNet]
+  lassign [sxe_centre $driver] x0 y0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {![regexp {^scan_en_level(\d+)_} [$load getName] -> level]} {
+      continue
+    }
+    if {$level > 0} {
+      incr count [sxe_repeat_trunk $load $cell $span]
+    }
+
+    # Walk up the column from the driver, then along the row to the load,
+    # placing repeaters from the load end back
+    lassign [sxe_centre $load] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {int(ceil($length / $span)) - 1}]
+    set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+      set along [expr {$length * $stage / ($stages + 1)}]
+      if {$along <= abs($y1 - $y0)} {
+        set x $x0
+        set y [expr {$y0 + ($y1 >= $y0 ? $along : -$along)}]
+      } else {
+        set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * ($along - abs($y1 - $y0))}]
+        set y $y1
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+        -buffer_name scan_en_repeater -net_name scan_en_repeater
+      set repeater [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]]
+      set pin [get_pins -of_objects $repeater -filter "direction == input"]
+      incr count
+    }
+  }
+  return $count
 }

@@ -116,3 +116,21 @@ the SRAM views are estimates, because those views are typical only.
      - not routed
      -
      -
+   * - `r14 <r14_abutted_pairs.rst>`_ (pairs back to back, not kept)
+     - global route, stopped in repair (slack before repair)
+     - -336.9
+     -
+     -
+     - 0
+     - not routed
+     -
+     -
+   * - `r15 <r15_leaf_split.rst>`_ (leaf split, r15b on r10's placement)
+     - global route (slack after repair, propagated clocks)
+     - -3.0
+     - -10.6
+     - 12.9
+     - 0
+     - not routed
+     -
+     -

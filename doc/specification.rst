@@ -557,6 +557,9 @@ with that reason:
   had renamed the registers that feed them. The function and the flop count
   are unchanged, and the outline above is the same from the new netlist.
 
+Placement
+~~~~~~~~~
+
 * The eight strip macros stand in one row along the south edge, the left
   strip in the west half near its input and the history strip in the east
   half. They face each other in pairs, one of each pair mirrored, so that

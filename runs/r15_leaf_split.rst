@@ -87,3 +87,13 @@ by about 48 ps with global-route wires (run r10 read 31 ps less at its
 maximum once extracted). The gates arrive at 257 ps on the median, so the
 trunk above the gates and the two or three levels under each gate together
 exceed the cap; the split leaves the trunk as it was.
+
+A third variant, r15c, cloned the leaf buffer into each remote space in
+place of adding a buffer level, so that the split sinks would not gain a
+stage (a scratch hook on run r10's placement, not committed). With
+placement wires its maximum fell by only 6 ps (427.9 against 433.5 ps),
+because the latest registers then sat on a leaf that no split touches
+(``u_hist_in.beat_clk``), and with global-route wires it left 100 pins over
+60 ps and 70 over 100 ps, since a clone whose driver stood in the band
+above the row was not moved off the leaf it shared with the crossing sinks.
+It was not kept.

@@ -94,6 +94,8 @@ stage (a scratch hook on run r10's placement, not committed). With
 placement wires its maximum fell by only 6 ps (427.9 against 433.5 ps),
 because the latest registers then sat on a leaf that no split touches
 (``u_hist_in.beat_clk``), and with global-route wires it left 100 pins over
-60 ps and 70 over 100 ps, since a clone whose driver stood in the band
-above the row was not moved off the leaf it shared with the crossing sinks.
-It was not kept.
+60 ps and 70 over 100 ps. The worst of them hang on leaf buffers that
+stand in one channel with none of their own sinks there (for example
+``clkbuf_4_11__f`` of a bilinear filter's ``tap_clk`` at x = 161.5 um, its
+19 sinks at x = 195 um), and the hook then left the largest group on the
+original buffer, which did not move. It was not kept.

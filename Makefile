@@ -9,7 +9,10 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/sxe/base
 FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/sxe/base
 # The timing ECO writes its own variant, from which the final stages run again
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/sxe/eco
+# Margins of the ECO's repair, in ps. The ECO routes the whole block again,
+# which moves slack by a few picoseconds either way.
 ECO_HOLD_MARGIN ?= 10
+ECO_SETUP_MARGIN ?= 5
 # Final results that views and measurements read: the ECO's once it has run
 FINAL_RESULTS ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(ECO_RESULTS),$(FLOW_RESULTS))
 
@@ -57,7 +60,8 @@ final: route
 # Timing ECO on the routed database, then fill, final report and GDS again
 eco: final
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-		SXE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) SXE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+		SXE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) SXE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		SXE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	tail -n 1 $(FLOW_LOGS)/eco.log | grep -qx 'eco: done' || \
 		{ echo "eco failed, see $(FLOW_LOGS)/eco.log"; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds

@@ -1,12 +1,4 @@
 # Timing ECO on the routed database
-#
-# Reads the routed database of the flow, extracts it, and repairs the setup
-# and hold misses that are left at either corner with extracted parasitics.
-# Only new and resized cells move; every net whose pins were touched loses
-# its wires and is routed again. The result is written as 5_route.odb of the
-# ECO variant, from which the flow's own fill, final report and GDS stages
-# run. The session prints slack before and after, and the last line is its
-# verdict.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
@@ -40,8 +32,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Repair setup, then hold, tracking the changed nets for global routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SXE_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(SXE_ECO_HOLD_MARGIN) -verbose
 
 # Hold the unchanged cells while the new and resized ones are legalized
@@ -64,28 +57,25 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every net on a new, resized or moved cell is routed again
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set entry [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
-  if {$entry ne {} && [lindex $entry 0] eq [[$inst getMaster] getName] && [lindex $entry 1] eq [$inst getLocation]} {
+# Remove every signal wire and route the block again from its guides
+# The routed database keeps each net's global-route guides, and
+# detailed_route lays tracks on every guide, wired net or not. With the
+# untouched wires left in place it routed the whole block a second time over
+# them (1.36 million markers in run r10), so the ECO routes the block again
+# from the guides, the changed nets' guides renewed by the incremental global
+# route. That costs one detailed route.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-utl::info FLW 991 "eco: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
+utl::info FLW 991 "eco: [llength $changed] new or resized cells, $rerouted nets to route again"
 global_route -end_incremental
 
 # Detailed routing with the flow's settings

@@ -57,15 +57,21 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# Timing ECO on the routed database, then fill, final report and GDS again
+# Timing ECO on the routed database, then fill, final report and GDS again.
+# Each part is built again only when one of its inputs is newer.
 eco: final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+	grep '^final: \|^eco ' $(FLOW_WORK)/logs/asap7/sxe/*/6_report.log $(FLOW_LOGS)/eco.log
+
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 		SXE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) SXE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		SXE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	tail -n 1 $(FLOW_LOGS)/eco.log | grep -qx 'eco: done' || \
-		{ echo "eco failed, see $(FLOW_LOGS)/eco.log"; exit 1; }
+		{ echo "eco failed, see $(FLOW_LOGS)/eco.log"; rm -f $@; exit 1; }
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb flow/final_prepare.tcl flow/final_timing.tcl
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
-	grep '^final: \|^eco ' $(FLOW_WORK)/logs/asap7/sxe/*/6_report.log $(FLOW_LOGS)/eco.log
 
 # Hand-off views
 # The kit has one extraction model, so one SPEF serves every corner. The

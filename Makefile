@@ -143,7 +143,8 @@ route-trial:
 	$(ORFS) run RUN_SCRIPT=scripts/route_trial.tcl RUN_LOG_NAME_STEM=route_trial \
 		SXE_TRIAL_ADJUST="$(TRIAL_ADJUST)" | grep '^route trial:'
 
-# Rebuild from the sources through GDS and judge the result. Every step runs,
+# Rebuild from the sources through GDS and judge the result. SIGNOFF_FLAGS
+# passes options to the signoff run, such as --record. Every step runs,
 # and the target fails if any of them failed. From a clean checkout every
 # stage is built; in a kept build folder a stage is built again when the
 # content of one of its inputs has changed (scripts/restamp.sh).
@@ -154,7 +155,7 @@ signoff:
 	variant=base; [ -f $(ECO_RESULTS)/6_final.odb ] && variant=eco; \
 	$(MAKE) --no-print-directory views FLOW_WORK=$(FLOW_WORK) || status=1; \
 	echo "make signoff: judging the $$variant variant"; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) -D variant=$$variant -D views=$(VIEWS) -j $(NUM_CORES) --out build/signoff/sxe || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_WORK) -D variant=$$variant -D views=$(VIEWS) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/sxe || status=1; \
 	$(MAKE) --no-print-directory clock-report FLOW_WORK=$(FLOW_WORK) || status=1; \
 	$(MAKE) --no-print-directory x-check || status=1; \
 	$(MAKE) --no-print-directory scan-check FLOW_WORK=$(FLOW_WORK) || status=1; \

@@ -90,11 +90,15 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Write the database before extracting
+# extract_parasitics drops the router's patches from the wires, and run r16's
+# ECO layout, written after it, lost them: 21,584 M2 min-area and 20,519 V1
+# enclosure markers at sign-off.
+write_db $out/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $out/5_route.sdc
+
 sxe_extract $out/eco_after.spef
 report_corners "eco after"
 report_checks -path_delay max -scenes slow -fields {slew cap fanout}
 report_checks -path_delay min -scenes fast
-
-write_db $out/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $out/5_route.sdc
 puts "eco: done"

@@ -5,10 +5,11 @@ Integration notes
 render compositor, which feeds its west edge, and the display pipe, which
 takes its east edge. The render engine's field tiles and the AXI4-Lite
 register port enter at the north edge, and the scan pins leave at the south
-edge. Nine SRAM macros stand in a row along the south edge, and the logic
-fills the band above them.
+edge. Eight of the nine SRAM macros stand in a row along the south edge,
+and the logic fills the band above them. The field macro stands at the
+north edge, beside the field-tile pins.
 
-The figures on this page come from run r10, the final layout of the current
+The figures on this page come from run r16, the final layout of the current
 release draft, which is not signed off. The release notes list what is still
 open.
 
@@ -25,11 +26,11 @@ edges). Positions are from the die's lower-left corner.
    * - Ports
      - Edge
      - Pins
-     - Span in run r10
+     - Span in run r16
    * - ``s_axis_left_*``
      - west
      - 132
-     - y = 87.76 to 156.01 um
+     - y = 90.35 to 156.01 um
    * - ``s_axis_hist_*``
      - west
      - 132
@@ -37,19 +38,19 @@ edges). Positions are from the die's lower-left corner.
    * - ``m_axis_left_*``
      - east
      - 132
-     - y = 101.58 to 148.81 um
+     - y = 100.91 to 153.80 um
    * - ``m_axis_right_*``
      - east
      - 132
-     - y = 99.85 to 146.22 um
+     - y = 101.77 to 153.52 um
    * - ``s_axis_field_*``
      - north
      - 68
-     - x = 112.52 to 122.22 um, above the field macro
+     - x = 111.47 to 122.22 um, beside the field macro
    * - ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``
      - north
      - 4
-     - x = 127.98 to 128.27 um, at the centre of the edge
+     - x = 122.32 to 128.27 um, at the centre of the edge
    * - ``s_axil_*``
      - north
      - 106
@@ -57,7 +58,7 @@ edges). Positions are from the die's lower-left corner.
    * - ``scan_in``, ``scan_out``
      - south
      - 64
-     - x = 23.15 to 229.45 um, eight chains in each of the four macro channels
+     - x = 22.86 to 229.45 um, eight chains in each of the four macro channels
    * - ``scan_en``
      - south
      - 1
@@ -95,7 +96,7 @@ and ``scan_en`` is 1.
 The specification caps the insertion delay at 350 ps on ``clk`` and 420 ps
 on ``ctl_clk``, so that the block balances with the compositor and the
 display pipe. The table gives the arrival at the registers' clock pins in
-run r10, from ``make clock-report`` on the extracted layout with the
+run r16, from ``make clock-report`` on the extracted layout with the
 constraints' own port drivers and derates. Both modes give the same figures.
 The clock report does not run at TT.
 
@@ -110,33 +111,33 @@ The clock report does not run at TT.
      - Latest (ps)
    * - ``clk``
      - SS
-     - 215.8
-     - 302.4
-     - 406.3, over the cap
+     - 213.7
+     - 296.1
+     - 394.4, over the cap
    * - ``clk``
      - FF
-     - 138.8
-     - 208.3
-     - 302.2
+     - 138.0
+     - 200.8
+     - 280.1
    * - ``ctl_clk``
      - SS
-     - 305.6
-     - 310.5
-     - 314.6
+     - 303.3
+     - 310.2
+     - 315.1
    * - ``ctl_clk``
      - FF
-     - 192.5
-     - 195.5
-     - 198.9
+     - 190.4
+     - 194.9
+     - 199.2
 
 The earliest ``clk`` pin at both corners is an SRAM clock pin. The latest
-are capture registers on leaf nets that global routing takes round the
-macros, which is an open item. ``ctl_clk`` is delayed at its pin so that its
-registers' mean arrival meets that of ``clk``.
+are capture registers in the lanes, and the ``clk`` insertion delay at SS is
+an open item. ``ctl_clk`` is delayed at its pin so that its registers' mean
+arrival meets that of ``clk``.
 
 Port budgets count from the mean clock arrival at the block's registers as
 ``signoff`` measures it. To balance your clock against the block, use these
-means from the sign-off run of run r10:
+means from the sign-off run of run r16:
 
 .. list-table::
    :header-rows: 1
@@ -147,13 +148,13 @@ means from the sign-off run of run r10:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 281.2
-     - 223.3
-     - 193.9
+     - 275.5
+     - 217.0
+     - 187.1
    * - ``ctl_clk``
-     - 291.8
-     - 221.5
-     - 184.1
+     - 291.6
+     - 221.2
+     - 183.6
 
 Resets
 ------
@@ -229,8 +230,8 @@ of hold uncertainty.
 
 Every input is captured in a flop beside its pin and every output comes from
 one, so the block's side of a port path is short. Sign-off holds the clock
-of every port register within 47.05 ps of the mean. In run r10 one register
-on a scan port path reads 50.8 ps from the mean at SS, which is open.
+of every port register within 47.05 ps of the mean. In run r16 two registers
+on scan port paths read up to 87.0 ps from the mean at SS, which is open.
 
 Power
 -----
@@ -273,7 +274,7 @@ If your bump map differs, the drop below does not hold, and the block must
 be analysed again with your sites.
 
 The specification allows a static drop of 3% of the supply on each rail,
-and the drops of the SoC grid and the block add. In run r10 the block's own
+and the drops of the SoC grid and the block add. In run r16 the block's own
 drop, at the typical corner (0.7 V) on the full-load workload, takes the
 following share of that budget:
 
@@ -287,17 +288,17 @@ following share of that budget:
      - Left for the SoC
      - Worst point
    * - ``VDD``
-     - 1.97% (13.8 mV)
-     - 66%
-     - 1.03%
-     - a ``clk`` leaf buffer at (52.7, 84.5) um
+     - 1.90% (13.3 mV)
+     - 63%
+     - 1.10%
+     - a ``clk`` leaf buffer at (65.3, 41.9) um
    * - ``VSS``
-     - 2.19% (15.3 mV)
-     - 73%
-     - 0.81%
-     - an SRAM macro at (10.5, 44.1) um
+     - 2.22% (15.6 mV)
+     - 74%
+     - 0.78%
+     - the same ``clk`` leaf buffer, at (65.3, 41.6) um
 
-These drops are estimates. They were computed at 65.9 mW, in which each
+These drops are estimates. They were computed at 66.6 mW, in which each
 SRAM macro counts with its typical-only view's power plus the
 specification's assumed 3.5 mW, so they err high. ``make power-check`` gives
 the full-load power with the assumed 3.5 mW in place of the views' figure.

@@ -116,6 +116,15 @@ the SRAM views are estimates, because those views are typical only.
      - not routed
      -
      -
+   * - `r13 <r13_eco.rst>`_ (timing ECO on r10, untouched wires kept)
+     - GDS of the ECO variant (extracted slack)
+     - 7.3
+     - 0
+     - 10.0
+     -
+     - 0 after six passes (router)
+     -
+     - 92 changed
    * - `r14 <r14_abutted_pairs.rst>`_ (pairs back to back, not kept)
      - global route, stopped in repair (slack before repair)
      - -336.9
@@ -134,3 +143,12 @@ the SRAM views are estimates, because those views are typical only.
      - not routed
      -
      -
+   * - `r16 <r16_release.rst>`_ (release 1.0, layout before the ECO)
+     - GDS and a whole sign-off run (extracted slack)
+     - -4.3
+     - -4.3
+     - 4.4
+     - 0
+     - 0 after nine passes
+     - 9,453
+     - 60,171 synthesized

@@ -1,15 +1,15 @@
 name,figure,value
 sxe,bench_cycles,15625
 sxe,bench_pixels_per_cycle,2.137
-sxe,cell_area_um2,9426.14
+sxe,cell_area_um2,9453.09
 sxe,core_area_um2,37763.4
 sxe,die_area_um2,39508.3
 sxe,excepted_endpoints,0
 sxe,exceptions,2
-sxe,hold_slack_ns,-0.011763
+sxe,hold_slack_ns,0.004439
 sxe,period_ns,0.941
-sxe,power_mw,65.8614
-sxe,setup_slack_ns,0.000986
-sxe,synth_cells,60322
+sxe,power_mw,66.5783
+sxe,setup_slack_ns,-0.004284
+sxe,synth_cells,60171
 sxe,timed_endpoints,35848
-sxe,wire_length_um,515165
+sxe,wire_length_um,517600

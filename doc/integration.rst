@@ -298,10 +298,43 @@ following share of that budget:
      - 0.78%
      - the same ``clk`` leaf buffer, at (65.3, 41.6) um
 
-These drops are estimates. They were computed at 66.6 mW, in which each
+These drops are estimates. They were computed at 66.58 mW, in which each
 SRAM macro counts with its typical-only view's power plus the
 specification's assumed 3.5 mW, so they err high. ``make power-check`` gives
 the full-load power with the assumed 3.5 mW in place of the views' figure.
+
+The table gives the power of run r16 from ``make power-check``, with
+extracted parasitics at the typical corner and the testbench's sustained
+workload, idle and partial-load activity. Figures that include the macros
+rest on the specification's assumed 3.5 mW for each and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Standard cells
+     - Of full load
+     - Limit
+   * - Full load
+     - 24.06 mW
+     - 100%
+     -
+   * - Idle
+     - 2.48 mW
+     - 10.3%
+     - at most 15%
+   * - Partial load
+     - 13.45 mW
+     - 55.9%
+     - at most 60%
+   * - Sources valid in half the cycles at random (information)
+     - 19.31 mW
+     - 80.3%
+     -
+
+At full load the block draws 55.91 mW with the nine macros at 3.5 mW each
+and the 0.35 mW of the nets that the macros drive.
 
 SRAM models
 -----------

@@ -11,35 +11,44 @@ stage and full scan. The specification gives the function, the interface
 description the ports and registers, and the integration notes what you
 need to place and time the block.
 
-Release 1.0 is **not signed off**. Its figures come from run r10, the
-current final layout, and will be replaced by those of the release run.
+Release 1.0 is **not signed off**. Its layout is run r16's before the
+timing ECO, and its figures come from that layout.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final layout into
 ``build/views``: the GDS, the LEF abstract, Liberty models at SS, TT and FF,
-netlists with and without supply pins, SPEF for each corner and a
-standalone SDC for each mode. The kit has one extraction model, so one SPEF
-file serves every corner. The LEF and the Liberty models are also committed under
-``views/``. The SRAM macros are black boxes in the GDS, and their views are
+netlists with and without supply pins, the SPEF and a standalone SDC for
+each mode. The kit has one extraction model, so one SPEF serves every
+corner. The release's views were built from the layout before the ECO
+(``make views FINAL_RESULTS=build/flow/results/asap7/sxe/base``), and the
+LEF and the Liberty models are committed under ``views/``. The SRAM macros are black boxes in the GDS, and their views are
 the kit's typical-only ones, so every figure that rests on them is an
 estimate.
 
 Sign-off status
 ---------------
 
-The last whole ``signoff`` run, on run r10's final database and GDS in both
-modes at SS, TT and FF, ended::
+The whole ``signoff`` run on the release layout, in both modes at SS, TT and
+FF, with ``--record``, ended::
 
-  SIGNOFF FAIL sxe (not signed off): 25 passed; failed: record; open: slack,
-  clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF OPEN sxe (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
 
-The ``record`` failure was its own pending row, which that run made stale and
-which has since been removed. ``antenna`` does not apply because the kit has
-no antenna rules.
+Every item that failed stands in ``signoff/pending`` with its figure and
+cause. ``antenna`` does not apply because the kit has no antenna rules, and
+``record`` wrote the run's figures to ``runs/signoff.csv`` without comparing
+them.
 
-Met in run r10
+``signoff run signoff/sxe.toml --release``, which accepts no open item, was
+run on the release layout. Its verdict::
+
+  SIGNOFF FAIL sxe (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, levels, faults
+
+With ``--release`` the open items count as failures, so the three groups
+that stand on the pending list fail there.
+
+Met in run r16
 ~~~~~~~~~~~~~~
 
 .. list-table::
@@ -48,7 +57,7 @@ Met in run r10
 
    * - Target or check
      - Limit
-     - Run r10
+     - Run r16
      - Measured by
    * - Sustained throughput, reference workload
      - at least 1.6 pixels a cycle
@@ -58,33 +67,37 @@ Met in run r10
      - at most 22 cycles
      - 20
      - ``signoff`` bench, ``workload``
-   * - Setup at SS, 5% OCV, 30 ps uncertainty
+   * - Hold at FF, 8 ps uncertainty
      - no violation
-     - +1.0 ps, extracted
+     - +4.4 ps, extracted
      - ``signoff`` slack
    * - ``ctl_clk`` insertion delay at SS
      - at most 420 ps
-     - 314.6 ps
+     - 315.1 ps
      - ``make clock-report``
+   * - Clock-pin slew
+     - at most 60 ps
+     - 42.6 ps at TT, no pin over
+     - ``signoff`` clocks
    * - Static IR drop
      - at most 3% a rail
-     - ``VDD`` 1.97%, ``VSS`` 2.19% (estimates)
+     - ``VDD`` 1.90%, ``VSS`` 2.22% (estimates)
      - ``signoff`` ir
-   * - DRC, LVS, routing
+   * - DRC, LVS, routing, parasitics
      - clean
-     - clean, no router marker
-     - ``signoff`` drc, lvs, routing
+     - clean
+     - ``signoff`` drc, lvs, routing, parasitics
    * - Equivalence, crossings, gate-level simulation
      - pass
      - pass, no crossing
      - ``signoff`` equiv, crossings, gatesim
    * - Coverage and mutants
      - 90% of lines and branches, mutant bars
-     - 100% of lines and branches, 96.7% of mutants
+     - 100% of lines and branches, mutants passed
      - ``signoff`` coverage, mutants
    * - SLVT share of cells
      - at most 28%
-     - 11.81%
+     - 12.11%
      - ``make cell-check``
    * - Flops behind clock gates
      - at least 90%
@@ -96,11 +109,11 @@ Met in run r10
      - ``make scan-check``
    * - Idle power, standard cells
      - at most 15% of full load
-     - 11.1%
+     - 10.3%
      - ``make power-check``
    * - Partial-load power, standard cells
      - at most 60% of full load
-     - 56.3%
+     - 55.9%
      - ``make power-check``
    * - Utilization at the start
      - 54%
@@ -111,99 +124,92 @@ Met in run r10
      - pass
      - ``make x-check``
 
-Open in run r10
+Open in run r16
 ~~~~~~~~~~~~~~~
-
-Each open item stands in ``signoff/pending`` with its figure and cause.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 36 42
 
    * - Item
-     - Run r10
+     - Run r16
      - Cause
-   * - Hold at FF (``signoff`` slack)
-     - -11.8 ps in both modes, 4 of 17,604 endpoints
-     - Scan paths into capture registers whose clock comes late on a long
-       leaf net.
-   * - Clock-pin slew (``signoff`` clocks)
-     - 248.1 ps at TT against 60 ps, 181 of 8,166 pins
-     - Global routing takes leaf clock nets on M2 and M3 round the macros and
-       through crowded rows.
+   * - Setup at SS (``signoff`` slack)
+     - -4.3 ps on one endpoint, a bilinear filter's ``row_fraction_y`` to
+       ``result``
+     - The timing ECO met it (+8.5 ps), but its script wrote the database
+       after extraction, which dropped the router's patches, and that
+       layout failed routing and DRC. The script now writes first; that ECO
+       has not been run yet.
    * - Port register skew (``signoff`` clocks)
-     - one register 50.8 ps from the mean against 47.05 ps
-     - Its leaf net is one of those above.
+     - 2 of 632 port registers up to 87.0 ps from the mean at SS against
+       47.05 ps (75.7 ps at TT, 69.9 ps at FF)
+     - They are capture registers at the ends of scan chains, on a leaf net
+       that is split at the macro row. They sit one buffer level below
+       their neighbours, and no skew repair follows the split.
+   * - Slew on data nets (``signoff`` electrical)
+     - 50 pins over 320 ps at SS, worst 343.5 ps, 8 at TT and 20 at FF
+     - The nets lie in and near the capture channels, and their routed
+       wires came out longer than global routing estimated. The repair after
+       global routing does not see them.
    * - ``clk`` insertion delay at SS (``make clock-report``)
-     - 406.3 ps at most against 350 ps, mean 302.4 ps
-     - The latest registers sit on the same leaf nets.
-   * - Scan enable trunk slew (``signoff`` electrical)
-     - 683 ps against 320 ps, 61 pins at SS
-     - The port buffer drives long wires to the 8 trunk buffers, and repair
-       after global routing passes them by because ``scan_en`` is held by
-       case analysis.
-   * - Leaf clock routing
-     - 186 register clock pins over 60 ps at SS, worst 262.7 ps, after a
-       route trial with higher M2 and M3 adjustments (global-route
-       parasitics)
-     - No fix has been found. Moving the capture logic into the macro
-       channels (runs r11 and r12) made it worse.
-   * - Timing ECO (``make eco``)
-     - hold repaired in the session (15 hold buffers), but the detailed
-       route reached 1,357,252 markers at 60% of its first pass and was
-       stopped
-     - The reloaded routed database seems to lose the other nets'
-       global-route guides. ``make signoff`` judges the flow's own final
-       stages while the ECO fails.
-   * - Layout from the frozen RTL
-     - no layout yet from commit 600ca41
-     - The one RTL change after the freeze keeps the tile decode registers
-       under their names. The function and the flop count are unchanged.
+     - 394.4 ps at most against 350 ps, mean 296.1 ps
+     - Splitting the leaf nets at the macro row (runs r15 and r16) cut the
+       clock-pin slew but not the trunk above the clock gates, which arrive
+       at 225.8 ps on the median. The capture logic in the macro channels
+       (runs r11 and r12) and macro pairs back to back (run r14) missed the
+       cap too.
+
+Known weaknesses that no check fails: the ECO session and the views'
+constraint session, which re-read the working constraints with both
+corners loaded, read setup at SS 25 ps worse than sign-off and the flow's
+final report do; the cause has not been traced.
 
 Power
 -----
 
-``make power-check`` measured run r10's final layout with extracted
-parasitics at the typical corner, on the testbench's sustained workload,
-idle and partial-load runs. The idle and partial-load ratios above compare
-standard-cell power only.
+``make power-check`` measured the release layout with extracted parasitics
+at the typical corner, on the testbench's sustained workload, idle and
+partial-load runs. The idle and partial-load ratios above compare
+standard-cell power only. With sources valid in half the cycles at random,
+the cells draw 80.3% of full load (information only).
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Full load, run r10
+   * - Full load
      - Power
      - Basis
    * - Standard cells, without the SRAM macros
-     - 23.39 mW
+     - 24.06 mW
      - measured
    * - Nets that the macros drive
-     - 0.32 mW
+     - 0.35 mW
      - measured
    * - Nine macros at the specification's assumed 3.5 mW each
      - 31.50 mW
      - assumed
    * - Total with the macros
-     - 55.21 mW
+     - 55.91 mW
      - estimate
    * - ``signoff`` power
-     - 65.9 mW
+     - 66.58 mW
      - estimate
 
-Of the standard cells' 23.39 mW, 0.19 mW charges the macros' input pins,
+Of the 24.06 mW of standard cells, 0.19 mW charges the macros' input pins,
 whose capacitance only the typical-only views give. The ``signoff`` figure
-adds the assumed 3.5 mW to each macro's view power, so its 42.2 mW of macro
-power holds the views' 10.7 mW on top of the assumed 31.5 mW. The static IR
-drop above rests on that figure and errs high.
+adds the assumed 3.5 mW to each macro's view power (10.6 mW by the views),
+so it errs high, and the static IR drop above rests on it.
 
 Not run
 -------
 
-``make signoff`` has not yet run as a whole from a clean checkout. Run r10
-was built with ``make final``, and ``signoff`` and the project's checks were
-run on its database in separate steps. The timing ECO has no result, so no
-layout has had its hold repaired after routing.
+Run r16 was built by ``make signoff`` from a clean checkout, in the starts
+that its run record describes. The release layout's final stage, views,
+whole ``signoff`` run and project checks were run by their own commands on
+the layout before the ECO, because ``make signoff`` judges the ECO's layout
+when one exists. The ECO with the corrected script has not been run.
 
 Rebuilding
 ----------
@@ -216,5 +222,5 @@ report, four-state reset run, scan, cell shares, power ratios and
 floorplan). From a clean checkout every stage is built. In a kept build
 folder a stage is built again when one of its inputs has changed. Every
 step runs, and the target ends with ``make signoff: PASS`` only when all of
-them pass. It takes hours. The detailed route of run r10 took 177 minutes
-on 8 threads and peaked at 28.9 GB.
+them pass. It takes hours. The detailed route of run r16 took 43 minutes
+on 8 threads and peaked at 26.0 GB.

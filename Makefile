@@ -13,6 +13,9 @@ ECO_RESULTS  = $(FLOW_WORK)/results/asap7/sxe/eco
 # which moves slack by a few picoseconds either way.
 ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 5
+# Slew and capacitance margin of the ECO's design repair, in percent of the
+# limits
+ECO_SLEW_MARGIN ?= 10
 # Final results that views and measurements read: the ECO's once it has run
 FINAL_RESULTS ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(ECO_RESULTS),$(FLOW_RESULTS))
 
@@ -63,10 +66,10 @@ eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 	grep '^final: \|^eco ' $(FLOW_WORK)/logs/asap7/sxe/*/6_report.log $(FLOW_LOGS)/eco.log
 
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/port_clock.tcl
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 		SXE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) SXE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		SXE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+		SXE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SXE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 	tail -n 1 $(FLOW_LOGS)/eco.log | grep -qx 'eco: done' || \
 		{ echo "eco failed, see $(FLOW_LOGS)/eco.log"; rm -f $@; exit 1; }
 

@@ -3,6 +3,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(SXE_FLOW_DIR)/report_corners.tcl
+source $::env(SXE_FLOW_DIR)/port_clock.tcl
+
+# The final stage's preparation: M8 and M9 resistance, and nets renamed apart
+# from instances. Without the renaming the SPEF read below dropped the
+# parasitics of 275 split clock nets, and run r16's ECO read setup at SS
+# 25 ps worse than sign-off did.
+source $::env(SXE_FLOW_DIR)/final_prepare.tcl
 
 set out $::env(SXE_ECO_RESULTS)
 file mkdir $out
@@ -21,8 +28,13 @@ proc sxe_extract {spef} {
     read_spef -corner $corner $spef
   }
 }
+proc sxe_electrical {stage} {
+  utl::info FLW 992 "$stage: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout violations"
+}
 sxe_extract $out/eco_before.spef
 report_corners "eco before"
+sxe_electrical "eco before"
+sxe_port_clock_report "eco before"
 
 # Record every cell's master and place, so that only new, resized and moved
 # cells are released and rerouted
@@ -32,8 +44,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup, then hold, tracking the changed nets for global routing
+# Repair, tracking the changed nets for global routing
 global_route -start_incremental
+
+# Port registers whose clock arrives late against the mean: sign-off allows
+# 5% of the period. A register more than the threshold after the mean has its
+# leaf buffer lifted up its branch, aiming at half the window, since the
+# extracted figures after routing differ by a few ps.
+set window [sxe_port_window]
+sxe_port_clock_fix slow [expr {$window - 12}] [expr {$window / 2}]
+
+# Slew, capacitance and fanout on the extracted wires. Repair after global
+# routing judged estimated wires, and 50 data pins of run r16 came out over
+# the 320 ps slew limit at SS once routed; the margin leaves room for the
+# wires of the new route.
+repair_design -slew_margin $::env(SXE_ECO_SLEW_MARGIN) -cap_margin $::env(SXE_ECO_SLEW_MARGIN)
+sxe_electrical "eco repaired"
+
 repair_timing -setup -setup_margin $::env(SXE_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(SXE_ECO_HOLD_MARGIN) -verbose
 
@@ -99,6 +126,8 @@ file copy -force $::env(RESULTS_DIR)/5_route.sdc $out/5_route.sdc
 
 sxe_extract $out/eco_after.spef
 report_corners "eco after"
+sxe_electrical "eco after"
+sxe_port_clock_report "eco after"
 report_checks -path_delay max -scenes slow -fields {slew cap fanout}
 report_checks -path_delay min -scenes fast
 puts "eco: done"

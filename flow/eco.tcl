@@ -6,34 +6,36 @@ source $::env(SXE_FLOW_DIR)/report_corners.tcl
 source $::env(SXE_FLOW_DIR)/port_clock.tcl
 
 # The final stage's preparation: M8 and M9 resistance, and nets renamed apart
-# from instances. Without the renaming the SPEF read below dropped the
-# parasitics of 275 split clock nets, and run r16's ECO read setup at SS
-# 25 ps worse than sign-off did.
+# from instances, without which the SPEF read below drops the parasitics of
+# 278 split clock nets.
 source $::env(SXE_FLOW_DIR)/final_prepare.tcl
 
 set out $::env(SXE_ECO_RESULTS)
 file mkdir $out
 set block [ord::get_db_block]
 
-# Functional constraints with the built tree, as after the clock tree stage
-set ::clock_tree_built 1
-read_sdc $::env(SXE_FUNC_SDC)
-set_propagated_clock [all_clocks]
-
 # Extracted parasitics, read for each corner
 proc sxe_extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  sxe_read_spef $spef
+}
+proc sxe_read_spef {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
 proc sxe_electrical {stage} {
-  utl::info FLW 992 "$stage: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout violations"
+  utl::info FLW 992 "$stage: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
+
+# The tree as built, with extracted parasitics. The clock arrival procedures
+# are sign-off's, which the constraints source too.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
 sxe_extract $out/eco_before.spef
-report_corners "eco before"
-sxe_electrical "eco before"
+sxe_insertion_report "eco before" clk
 sxe_port_clock_report "eco before"
 
 # Record every cell's master and place, so that only new, resized and moved
@@ -47,12 +49,33 @@ foreach inst [$block getInsts] {
 # Repair, tracking the changed nets for global routing
 global_route -start_incremental
 
+# Clock arrival: the clk insertion cap of the specification is 350 ps at SS.
+# Clock gates whose branch ends after 340 ps leave the tree builder's delay
+# buffers, then buffers of registers still after 335 ps are lifted, both
+# aiming at 320 ps. A moved pin's new wire is missing from the parasitics
+# read again after each step, so the figures between the steps are a few ps
+# early; the ECO measures again after routing.
+sxe_gate_lift 340 320
+sxe_read_spef $out/eco_before.spef
+sxe_late_clock_fix clk 335 320
+sxe_read_spef $out/eco_before.spef
+
 # Port registers whose clock arrives late against the mean: sign-off allows
 # 5% of the period. A register more than the threshold after the mean has its
-# leaf buffer lifted up its branch, aiming at half the window, since the
-# extracted figures after routing differ by a few ps.
+# leaf buffer lifted up its branch, aiming at half the window.
 set window [sxe_port_window]
 sxe_port_clock_fix slow [expr {$window - 12}] [expr {$window / 2}]
+sxe_read_spef $out/eco_before.spef
+sxe_insertion_report "eco lifted" clk
+sxe_port_clock_report "eco lifted"
+
+# Functional constraints, read once the parasitics are in: the port budgets
+# take a reference register near the mean clock arrival, and read before the
+# parasitics they took one whose arrival was off by 25 ps, which is why run
+# r16's ECO read setup at SS 25 ps worse than sign-off did.
+read_sdc $::env(SXE_FUNC_SDC)
+report_corners "eco before"
+sxe_electrical "eco before"
 
 # Slew, capacitance and fanout on the extracted wires. Repair after global
 # routing judged estimated wires, and 50 data pins of run r16 came out over
@@ -127,6 +150,7 @@ file copy -force $::env(RESULTS_DIR)/5_route.sdc $out/5_route.sdc
 sxe_extract $out/eco_after.spef
 report_corners "eco after"
 sxe_electrical "eco after"
+sxe_insertion_report "eco after" clk
 sxe_port_clock_report "eco after"
 report_checks -path_delay max -scenes slow -fields {slew cap fanout}
 report_checks -path_delay min -scenes fast

@@ -184,79 +184,227 @@ proc sxe_driver {net} {
   return NULL
 }
 
-# Lift the leaf buffer of each late port register up its own branch
-# A port register that arrives late sits below one buffer level too many: in
-# run r16 a leaf net split at the macro row (flow/cts_repair.tcl) put a split
-# buffer under a leaf buffer on the far side of a macro, 87 ps after the mean.
-# The input of the buffer that drives the register moves to a net higher in
-# the same branch: it climbs through buffers only, so it never leaves the
-# branch or passes a clock gate, and the clock gate's output is the highest
-# net it can reach. Only registers later than the threshold move; each takes
-# the lowest net whose estimated offset is within the target, else the one
-# nearest the mean. Every register on the buffer's net moves with it. Early
-# registers are reported, not moved. The estimate leaves out the wire that
-# the new connection adds, so the ECO measures again after routing.
+# Lift the buffer that clocks a late register up its own branch
+# The input of the buffer that drives the register's clock pin moves to a net
+# higher in the same branch: it climbs through buffers only, so it never
+# leaves the branch or passes a clock gate, and the clock gate's output is the
+# highest net it can reach. value is the register's figure (offset from the
+# mean, or arrival), and the estimate for a net subtracts the buffer delays
+# skipped; the wire that the new connection adds is left out, so the ECO
+# measures again after routing. It takes the lowest net whose estimate is
+# within the target, else the one with the least estimate, and returns the
+# buffer's name, or nothing when no net helps by 5 ps or more. Every register
+# on the buffer's net moves with it.
+proc sxe_lift_buffer {pin value target label {apply 1}} {
+  set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+  set buffer [sxe_driver [$iterm getNet]]
+  if {$buffer eq "NULL" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
+    utl::warn FLW 974 "$label: [get_full_name $pin] has no buffer above it to lift"
+    return ""
+  }
+  set inst [$buffer getInst]
+  set input [$inst findITerm A]
+  set from [$input getNet]
+  set base [sxe_pin_late "[$inst getName]/A"]
+  set choice ""
+  set best ""
+  set net $from
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [sxe_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set up [$driver getInst]
+    if {$level > 0} {
+      set late [sxe_pin_late "[$up getName]/[[$driver getMTerm] getName]"]
+      set estimate [expr {$value - ($base - $late)}]
+      if {$best eq "" || abs($estimate) < abs([lindex $best 1])} {
+        set best [list $net $estimate]
+      }
+      if {$choice eq "" && $estimate <= $target} {
+        set choice [list $net $estimate]
+      }
+    }
+    if {![string match BUF* [[$up getMaster] getName]]} {
+      break
+    }
+    set net [[$up findITerm A] getNet]
+  }
+  if {$choice eq ""} {
+    set choice $best
+  }
+  if {$choice eq "" || [lindex $choice 1] > $value - 5} {
+    utl::warn FLW 974 "$label: no net above [$inst getName] brings [get_full_name $pin] earlier"
+    return ""
+  }
+  lassign $choice net estimate
+  utl::info FLW 973 [format "%s: %s at %.1f ps: %s input from %s to %s, estimated %.1f ps" \
+    $label [get_full_name $pin] $value [$inst getName] [$from getName] [$net getName] $estimate]
+  if {$apply} {
+    $input disconnect
+    $input connect $net
+  }
+  return [$inst getName]
+}
+
+# Port registers later than the threshold after their clock's mean, aiming
+# at the target; early ones are reported, not moved
 proc sxe_port_clock_fix {corner threshold target {apply 1}} {
   set lifted {}
-  set offsets [sxe_port_offsets $corner]
-  foreach entry $offsets {
+  foreach entry [sxe_port_offsets $corner] {
     lassign $entry offset clock pin
     if {$offset <= $threshold} {
       break
     }
-    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
-    set buffer [sxe_driver [$iterm getNet]]
-    if {$buffer eq "NULL" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
-      utl::warn FLW 974 "port clock: [get_full_name $pin] has no buffer above it to lift"
+    set driver [sxe_driver [[lindex [sta::sta_to_db_pin $pin] 0] getNet]]
+    if {$driver ne "NULL" && [[$driver getInst] getName] in $lifted} {
       continue
     }
-    set inst [$buffer getInst]
-    if {[$inst getName] in $lifted} {
+    set name [sxe_lift_buffer $pin $offset $target "port clock" $apply]
+    if {$name ne ""} {
+      lappend lifted $name
+    }
+  }
+  return $lifted
+}
+
+# Registers of a clock whose late arrival passes the threshold, aiming at
+# the target
+proc sxe_late_clock_fix {clock threshold target {apply 1}} {
+  set late {}
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} {
       continue
     }
-    set input [$inst findITerm A]
-    set from [$input getNet]
-    set base [sxe_pin_late "[$inst getName]/A"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $threshold} {
+      lappend late [list $arrival $pin]
+    }
+  }
+  set lifted {}
+  foreach entry [lsort -real -decreasing -index 0 $late] {
+    lassign $entry arrival pin
+    set driver [sxe_driver [[lindex [sta::sta_to_db_pin $pin] 0] getNet]]
+    if {$driver ne "NULL" && [[$driver getInst] getName] in $lifted} {
+      continue
+    }
+    set name [sxe_lift_buffer $pin $arrival $target "late clock" $apply]
+    if {$name ne ""} {
+      lappend lifted $name
+    }
+  }
+  return $lifted
+}
+
+# Insertion delay of a clock at one corner: {count min mean max pin} of the
+# late rising arrival at register clock pins, as the clock report takes it
+proc sxe_insertion {clock} {
+  set values {}
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} {
+      continue
+    }
+    lappend values [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  }
+  set values [lsort -real -index 0 $values]
+  set sum 0.0
+  foreach entry $values {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  return [list [llength $values] [lindex $values 0 0] [expr {$sum / [llength $values]}] {*}[lindex $values end]]
+}
+
+proc sxe_insertion_report {stage clock} {
+  lassign [sxe_insertion $clock] count low mean high pin
+  utl::info FLW 975 [format "%s: %s insertion min %.1f mean %.1f max %.1f ps over %d registers, latest %s" \
+    $stage $clock $low $mean $high $count $pin]
+}
+
+# Latest register clock arrival below a clock gate, through buffers
+proc sxe_gate_latest {inst} {
+  set latest 0.0
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      set master [$sink getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[$sink findITerm Y] getNet]
+      } elseif {[$master isBlock] || [sxe_cell_kind $sink] eq "register"} {
+        set arrival [sxe_pin_late "[$sink getName]/[[$iterm getMTerm] getName]"]
+        set latest [expr {max($latest, $arrival)}]
+      }
+    }
+  }
+  return $latest
+}
+
+# Take clock gates off the tree builder's delay buffers where their branch
+# ends late
+# The tree builder pads the clock of a gate whose branch it expects to be
+# short with delay buffers (delaybuf_*). Splitting leaf nets at the macro row
+# after the tree (flow/cts_repair.tcl) made some of those branches the
+# longest of all: in run r16 the two lane gates of one capture bank sat below
+# two delay buffers and their registers were the latest in the block, 394 ps
+# at SS against the 350 ps cap. A gate whose latest register is later than
+# the threshold has its clock pin moved up past delay buffers only, to the
+# lowest net whose estimate is within the target, else to the highest such
+# net. The estimate takes the wire to the gate as it is now.
+proc sxe_gate_lift {threshold target {apply 1}} {
+  set block [ord::get_db_block]
+  set lifted 0
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[sxe_cell_kind $inst] eq "gate"} {
+      lappend gates [list [sxe_gate_latest $inst] $inst]
+    }
+  }
+  foreach entry [lsort -real -decreasing -index 0 $gates] {
+    lassign $entry latest inst
+    if {$latest <= $threshold} {
+      break
+    }
+    set clock [$inst findITerm CLK]
+    set from [$clock getNet]
+    set driver [sxe_driver $from]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set base [sxe_pin_late "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
     set choice ""
-    set best ""
-    set net $from
-    for {set level 0} {$level < 4} {incr level} {
-      set driver [sxe_driver $net]
-      if {$driver eq "NULL"} {
+    set buffer [$driver getInst]
+    while {[string match delaybuf_* [$buffer getName]] && [string match BUF* [[$buffer getMaster] getName]]} {
+      set net [[$buffer findITerm A] getNet]
+      set up [sxe_driver $net]
+      if {$up eq "NULL"} {
         break
       }
-      set up [$driver getInst]
-      set master [[$up getMaster] getName]
-      if {$level > 0} {
-        set late [sxe_pin_late "[$up getName]/[[$driver getMTerm] getName]"]
-        set estimate [expr {$offset - ($base - $late)}]
-        if {$best eq "" || abs($estimate) < abs([lindex $best 1])} {
-          set best [list $net $estimate]
-        }
-        if {$choice eq "" && abs($estimate) <= $target} {
-          set choice [list $net $estimate]
-        }
-      }
-      if {![string match BUF* $master]} {
+      set late [sxe_pin_late "[[$up getInst] getName]/[[$up getMTerm] getName]"]
+      set choice [list $net [expr {$latest - ($base - $late)}]]
+      if {[lindex $choice 1] <= $target} {
         break
       }
-      set net [[$up findITerm A] getNet]
+      set buffer [$up getInst]
     }
     if {$choice eq ""} {
-      set choice $best
-    }
-    if {$choice eq "" || [lindex $choice 1] > $offset - 5} {
-      utl::warn FLW 974 "port clock: no net above [$inst getName] brings [get_full_name $pin] nearer the mean"
+      utl::info FLW 976 [format "gate lift: %s latest %.1f ps, below no delay buffer" [$inst getName] $latest]
       continue
     }
     lassign $choice net estimate
-    utl::info FLW 973 [format "port clock: %s at %+.1f ps: %s input from %s to %s, estimated %+.1f ps" \
-      [get_full_name $pin] $offset [$inst getName] [$from getName] [$net getName] $estimate]
+    utl::info FLW 976 [format "gate lift: %s latest %.1f ps: clock from %s to %s, estimated %.1f ps" \
+      [$inst getName] $latest [$from getName] [$net getName] $estimate]
     if {$apply} {
-      $input disconnect
-      $input connect $net
+      $clock disconnect
+      $clock connect $net
     }
-    lappend lifted [$inst getName]
+    incr lifted
   }
   return $lifted
 }

@@ -10,12 +10,17 @@ FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/sxe/base
 # The timing ECO writes its own variant, from which the final stages run again
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/sxe/eco
 # Margins of the ECO's repair, in ps. The ECO routes the whole block again,
-# which moves slack by a few picoseconds either way.
-ECO_HOLD_MARGIN ?= 10
-ECO_SETUP_MARGIN ?= 5
+# which moves slack by a few picoseconds either way, and its figures leave out
+# the wires to clock pins that it moves: run r17's first ECO, repaired with
+# 10 ps of hold margin, ended at -1.6 ps at FF once routed.
+ECO_HOLD_MARGIN ?= 20
+ECO_SETUP_MARGIN ?= 10
 # Slew and capacitance margin of the ECO's design repair, in percent of the
 # limits
 ECO_SLEW_MARGIN ?= 10
+# The buffer that the ECO puts behind a scan flop whose net misses the slew
+# limit
+ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_L
 # Final results that views and measurements read: the ECO's once it has run
 FINAL_RESULTS ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(ECO_RESULTS),$(FLOW_RESULTS))
 
@@ -69,7 +74,8 @@ eco: final
 $(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/port_clock.tcl
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 		SXE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) SXE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		SXE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SXE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+		SXE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SXE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+		SXE_ECO_SLEW_CELL=$(ECO_SLEW_CELL)
 	tail -n 1 $(FLOW_LOGS)/eco.log | grep -qx 'eco: done' || \
 		{ echo "eco failed, see $(FLOW_LOGS)/eco.log"; rm -f $@; exit 1; }
 

@@ -14,6 +14,11 @@ set out $::env(SXE_ECO_RESULTS)
 file mkdir $out
 set block [ord::get_db_block]
 
+# The flow's barred cells stay barred. Without this, run r17's first ECO
+# repaired slew with HB1xp67 wire buffers (253 ps on one gating path, setup
+# -55.2 ps at SS once routed) and hold with HB4xp67.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Extracted parasitics, read for each corner
 proc sxe_extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -83,6 +88,49 @@ sxe_electrical "eco before"
 # wires of the new route.
 repair_design -slew_margin $::env(SXE_ECO_SLEW_MARGIN) -cap_margin $::env(SXE_ECO_SLEW_MARGIN)
 sxe_electrical "eco repaired"
+
+# Slew misses that repair_design leaves: in run r17's first ECO, 4 pins of
+# 324 ps at SS behind scan flops (SDFHx1, the only scan flop, so no larger
+# size) that drive a wire of 25 um or so. A buffer beside such a flop takes
+# all its net's loads.
+proc sxe_slew_violators {} {
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set drivers [dict create]
+foreach name [sxe_slew_violators] {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    utl::warn FLW 993 "eco: slew miss at $name has no single driving pin"
+    continue
+  }
+  dict lappend drivers [get_full_name $driver] $name
+}
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+dict for {driver names} $drivers {
+  set flop [get_cells -of_objects [get_pins $driver]]
+  if {![string match SDFH* [get_property $flop ref_name]]} {
+    utl::warn FLW 993 "eco: slew miss at $names is left, driven by [get_property $flop ref_name]"
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
+  set box [[sta::sta_to_db_inst $flop] getBBox]
+  insert_buffer -buffer_cell $::env(SXE_ECO_SLEW_CELL) -load_pins $loads \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+  incr index
+  utl::info FLW 993 "eco: [llength $loads] loads of $driver behind a buffer, for the slew miss at $names"
+}
+sxe_electrical "eco buffered"
 
 repair_timing -setup -setup_margin $::env(SXE_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(SXE_ECO_HOLD_MARGIN) -verbose

@@ -9,11 +9,10 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/sxe/base
 FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/sxe/base
 # The timing ECO writes its own variant, from which the final stages run again
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/sxe/eco
-# Margins of the ECO's repair, in ps. The ECO routes the whole block again,
-# which moves slack by a few picoseconds either way, and its figures leave out
-# the wires to clock pins that it moves: run r17's first ECO, repaired with
-# 10 ps of hold margin, ended at -1.6 ps at FF once routed.
-ECO_HOLD_MARGIN ?= 20
+ECO_LOGS     = $(FLOW_WORK)/logs/asap7/sxe/eco
+# Margins of the ECO's timing repair, in ps. The ECO routes the whole block
+# again, which moves slack by a few picoseconds either way.
+ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 10
 # Slew and capacitance margin of the ECO's design repair, in percent of the
 # limits
@@ -65,19 +64,29 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# Timing ECO on the routed database, then fill, final report and GDS again.
+# ECO on the routed database in two steps (clock, then timing; each routes
+# the block again), then fill, final report and GDS again as variant eco.
 # Each part is built again only when one of its inputs is newer.
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
-	grep '^final: \|^eco ' $(FLOW_WORK)/logs/asap7/sxe/*/6_report.log $(FLOW_LOGS)/eco.log
+	grep '^final: \|^eco ' $(FLOW_WORK)/logs/asap7/sxe/*/6_report.log $(FLOW_LOGS)/eco_clock.log $(ECO_LOGS)/eco_timing.log
 
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/port_clock.tcl
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+$(ECO_RESULTS)/eco_clock.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/port_clock.tcl
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_clock SXE_ECO_STEP=clock \
 		SXE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) SXE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		SXE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SXE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 		SXE_ECO_SLEW_CELL=$(ECO_SLEW_CELL)
-	tail -n 1 $(FLOW_LOGS)/eco.log | grep -qx 'eco: done' || \
-		{ echo "eco failed, see $(FLOW_LOGS)/eco.log"; rm -f $@; exit 1; }
+	tail -n 1 $(FLOW_LOGS)/eco_clock.log | grep -qx 'eco clock: done' || \
+		{ echo "eco clock step failed, see $(FLOW_LOGS)/eco_clock.log"; rm -f $@; exit 1; }
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_clock.odb flow/eco.tcl flow/port_clock.tcl
+	@mkdir -p $(ECO_LOGS)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_timing SXE_ECO_STEP=timing \
+		SXE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) SXE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		SXE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) SXE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+		SXE_ECO_SLEW_CELL=$(ECO_SLEW_CELL)
+	tail -n 1 $(ECO_LOGS)/eco_timing.log | grep -qx 'eco timing: done' || \
+		{ echo "eco timing step failed, see $(ECO_LOGS)/eco_timing.log"; rm -f $@; exit 1; }
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb flow/final_prepare.tcl flow/final_timing.tcl
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds

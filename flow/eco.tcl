@@ -1,7 +1,25 @@
-# Timing ECO on the routed database
+# ECO on the routed database, in two steps
+#
+# Step "clock" moves clock pins up their branches (clk insertion and the port
+# registers' window) and repairs slew, then routes the block again. Step
+# "timing" extracts that layout and repairs setup and hold, then routes it
+# again. The timing repair waits for the clock step's wires: a SPEF written
+# before a clock pin moved has no node for the moved pin, so its wire reads as
+# nothing, and run r17's one-step ECO repaired hold against branches that
+# came out tens of ps later once routed (hold at FF -4.6 ps with 20 ps of
+# margin). read_spef drops the estimates of nets that it does not annotate,
+# so the changed nets cannot keep a placement estimate either.
 
+set step $::env(SXE_ECO_STEP)
+if {$step ni {clock timing}} {
+  error "eco: unknown step '$step'"
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+if {$step eq "clock"} {
+  load_design 5_route.odb 5_route.sdc
+} else {
+  load_design eco_clock.odb eco_clock.sdc
+}
 source $::env(SXE_FLOW_DIR)/report_corners.tcl
 source $::env(SXE_FLOW_DIR)/port_clock.tcl
 
@@ -39,9 +57,10 @@ proc sxe_electrical {stage} {
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-sxe_extract $out/eco_before.spef
-sxe_insertion_report "eco before" clk
-sxe_port_clock_report "eco before"
+set spef $out/eco_${step}_before.spef
+sxe_extract $spef
+sxe_insertion_report "eco $step before" clk
+sxe_port_clock_report "eco $step before"
 
 # Record every cell's master and place, so that only new, resized and moved
 # cells are released and rerouted
@@ -54,45 +73,49 @@ foreach inst [$block getInsts] {
 # Repair, tracking the changed nets for global routing
 global_route -start_incremental
 
-# Clock arrival: the clk insertion cap of the specification is 350 ps at SS.
-# Clock gates whose branch ends after 340 ps leave the tree builder's delay
-# buffers, then buffers of registers still after 335 ps are lifted, both
-# aiming at 320 ps. A moved pin's new wire is missing from the parasitics
-# read again after each step, so the figures between the steps are a few ps
-# early; the ECO measures again after routing.
-sxe_gate_lift 340 320
-sxe_read_spef $out/eco_before.spef
-sxe_late_clock_fix clk 335 320
-sxe_read_spef $out/eco_before.spef
+if {$step eq "clock"} {
+  # Clock arrival: the clk insertion cap of the specification is 350 ps at SS.
+  # Clock gates whose branch ends after 340 ps leave the tree builder's delay
+  # buffers, then buffers of registers still after 335 ps are lifted, both
+  # aiming at 320 ps. A moved pin's new wire is missing from the parasitics
+  # read again after each move, so the figures between the moves are a few
+  # ps early; this step measures again after routing, and the timing step
+  # repairs on those wires.
+  sxe_gate_lift 340 320
+  sxe_read_spef $spef
+  sxe_late_clock_fix clk 335 320
+  sxe_read_spef $spef
 
-# Port registers whose clock arrives late against the mean: sign-off allows
-# 5% of the period. A register more than the threshold after the mean has its
-# leaf buffer lifted up its branch, aiming at half the window.
-set window [sxe_port_window]
-sxe_port_clock_fix slow [expr {$window - 12}] [expr {$window / 2}]
-sxe_read_spef $out/eco_before.spef
-sxe_insertion_report "eco lifted" clk
-sxe_port_clock_report "eco lifted"
+  # Port registers whose clock arrives late against the mean: sign-off allows
+  # 5% of the period. A register more than the threshold after the mean has its
+  # leaf buffer lifted up its branch, aiming at half the window.
+  set window [sxe_port_window]
+  sxe_port_clock_fix slow [expr {$window - 12}] [expr {$window / 2}]
+  sxe_read_spef $spef
+  sxe_insertion_report "eco clock lifted" clk
+  sxe_port_clock_report "eco clock lifted"
+}
 
 # Functional constraints, read once the parasitics are in: the port budgets
 # take a reference register near the mean clock arrival, and read before the
 # parasitics they took one whose arrival was off by 25 ps, which is why run
 # r16's ECO read setup at SS 25 ps worse than sign-off did.
 read_sdc $::env(SXE_FUNC_SDC)
-report_corners "eco before"
-sxe_electrical "eco before"
+report_corners "eco $step before"
+sxe_electrical "eco $step before"
 
 # Slew, capacitance and fanout on the extracted wires. Repair after global
 # routing judged estimated wires, and 50 data pins of run r16 came out over
 # the 320 ps slew limit at SS once routed; the margin leaves room for the
 # wires of the new route.
 repair_design -slew_margin $::env(SXE_ECO_SLEW_MARGIN) -cap_margin $::env(SXE_ECO_SLEW_MARGIN)
-sxe_electrical "eco repaired"
+sxe_electrical "eco $step repaired"
 
 # Slew misses that repair_design leaves: in run r17's first ECO, 4 pins of
 # 324 ps at SS behind scan flops (SDFHx1, the only scan flop, so no larger
-# size) that drive a wire of 25 um or so. A buffer beside such a flop takes
-# all its net's loads.
+# size) that drive a wire of 25 um or so, and later one behind a NAND2x1
+# that repair_design's own wire buffer loads. A buffer beside the driver
+# takes all its net's loads.
 proc sxe_slew_violators {} {
   sta::with_output_to_variable text {
     report_check_types -max_slew -violators
@@ -117,23 +140,26 @@ foreach name [sxe_slew_violators] {
 set dbu [$block getDbUnitsPerMicron]
 set index 0
 dict for {driver names} $drivers {
-  set flop [get_cells -of_objects [get_pins $driver]]
-  if {![string match SDFH* [get_property $flop ref_name]]} {
-    utl::warn FLW 993 "eco: slew miss at $names is left, driven by [get_property $flop ref_name]"
+  set cell [get_cells -of_objects [get_pins $driver]]
+  set net [get_nets -of_objects [get_pins $driver]]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    utl::warn FLW 993 "eco: slew miss at $names is left, on clock net [get_full_name $net]"
     continue
   }
-  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
-  set box [[sta::sta_to_db_inst $flop] getBBox]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set box [[sta::sta_to_db_inst $cell] getBBox]
   insert_buffer -buffer_cell $::env(SXE_ECO_SLEW_CELL) -load_pins $loads \
     -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    -buffer_name eco_${step}_slew_$index -net_name eco_${step}_slew_net_$index
   incr index
   utl::info FLW 993 "eco: [llength $loads] loads of $driver behind a buffer, for the slew miss at $names"
 }
-sxe_electrical "eco buffered"
+sxe_electrical "eco $step buffered"
 
-repair_timing -setup -setup_margin $::env(SXE_ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(SXE_ECO_HOLD_MARGIN) -verbose
+if {$step eq "timing"} {
+  repair_timing -setup -setup_margin $::env(SXE_ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(SXE_ECO_HOLD_MARGIN) -verbose
+}
 
 # Hold the unchanged cells while the new and resized ones are legalized
 set locked {}
@@ -173,33 +199,37 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-utl::info FLW 991 "eco: [llength $changed] new or resized cells, $rerouted nets to route again"
+utl::info FLW 991 "eco $step: [llength $changed] new or resized cells, $rerouted nets to route again"
 global_route -end_incremental
 
 # Detailed routing with the flow's settings
-set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+set arguments [list -output_drc $::env(REPORTS_DIR)/eco_${step}_route_drc.rpt -verbose 1]
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$arguments
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
 # Write the database before extracting
 # extract_parasitics drops the router's patches from the wires, and run r16's
 # ECO layout, written after it, lost them: 21,584 M2 min-area and 20,519 V1
 # enclosure markers at sign-off.
-write_db $out/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $out/5_route.sdc
+if {$step eq "clock"} {
+  write_db $out/eco_clock.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $out/eco_clock.sdc
+} else {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $out/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/eco_clock.sdc $out/5_route.sdc
+}
 
-sxe_extract $out/eco_after.spef
-report_corners "eco after"
-sxe_electrical "eco after"
-sxe_insertion_report "eco after" clk
-sxe_port_clock_report "eco after"
+sxe_extract $out/eco_${step}_after.spef
+report_corners "eco $step after"
+sxe_electrical "eco $step after"
+sxe_insertion_report "eco $step after" clk
+sxe_port_clock_report "eco $step after"
 report_checks -path_delay max -scenes slow -fields {slew cap fanout}
 report_checks -path_delay min -scenes fast
-puts "eco: done"
+puts "eco $step: done"

@@ -1,4 +1,5 @@
-# Clock arrival at the port registers
+# Clock arrival at the port registers, clock insertion, and the ECO's moves
+# of clock pins up their branches
 
 # The port budgets count from the mean clock arrival of all registers
 # (constraints, port budgets), so a register on a port path whose clock
@@ -403,8 +404,9 @@ proc sxe_gate_lift {threshold target {apply 1}} {
     if {$apply} {
       $clock disconnect
       $clock connect $net
-    }
+      }
     incr lifted
   }
   return $lifted
 }
+

@@ -586,7 +586,16 @@ over the macros, where a leaf net would take M2 and M3 round them (run r10
 had 185 register clock pins over 60 ps of slew at global route, run r15 had
 10). The double-spacing rule that the tree builder gives each tree's root net
 stays on clock nets that span 40 um or more; the short roots behind the
-gates route without it. ``ctl_clk`` is delayed at its pin until its
+gates route without it. The tree builder pads the clock of a gate whose
+branch it expects to be short with delay buffers, and the leaf split, which
+comes after it, lengthened some of those branches: in run r16 the two lane
+branches of one capture bank sat below two delay buffers and held the
+latest registers of the block (394.4 ps at SS against the 350 ps cap) and
+the two port registers 87 ps after the mean. The timing ECO on the routed
+database therefore moves the clock pin of each gate whose registers end
+after 340 ps up past delay buffers only, then lifts the buffer of any
+register still after 335 ps, or of a port register more than 35 ps after
+the mean, up its own gated branch, never past a gate. ``ctl_clk`` is delayed at its pin until its
 registers' mean arrival meets that of ``clk``. The planned insertion was 300 ps at the slow
 corner; run r10 put the ``clk`` registers at 311 ps on average with
 placement wires. The grid has M1 and M2 rails, M5 straps over the macros to

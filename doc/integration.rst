@@ -9,9 +9,8 @@ edge. Eight of the nine SRAM macros stand in a row along the south edge,
 and the logic fills the band above them. The field macro stands at the
 north edge, beside the field-tile pins.
 
-The figures on this page come from run r16, the final layout of the current
-release draft, which is not signed off. The release notes list what is still
-open.
+The figures on this page come from run r17, the final layout of release
+1.1, which ``signoff`` signed off. The release notes give the verdict.
 
 Pins
 ----
@@ -26,7 +25,7 @@ edges). Positions are from the die's lower-left corner.
    * - Ports
      - Edge
      - Pins
-     - Span in run r16
+     - Span in run r17
    * - ``s_axis_left_*``
      - west
      - 132
@@ -96,7 +95,7 @@ and ``scan_en`` is 1.
 The specification caps the insertion delay at 350 ps on ``clk`` and 420 ps
 on ``ctl_clk``, so that the block balances with the compositor and the
 display pipe. The table gives the arrival at the registers' clock pins in
-run r16, from ``make clock-report`` on the extracted layout with the
+run r17, from ``make clock-report`` on the extracted layout with the
 constraints' own port drivers and derates. Both modes give the same figures.
 The clock report does not run at TT.
 
@@ -111,33 +110,32 @@ The clock report does not run at TT.
      - Latest (ps)
    * - ``clk``
      - SS
-     - 213.7
-     - 296.1
-     - 394.4, over the cap
+     - 212.0
+     - 293.7
+     - 340.8
    * - ``clk``
      - FF
-     - 138.0
-     - 200.8
-     - 280.1
+     - 136.4
+     - 199.1
+     - 237.2
    * - ``ctl_clk``
      - SS
      - 303.3
-     - 310.2
+     - 310.3
      - 315.1
    * - ``ctl_clk``
      - FF
      - 190.4
-     - 194.9
-     - 199.2
+     - 195.0
+     - 199.3
 
 The earliest ``clk`` pin at both corners is an SRAM clock pin. The latest
-are capture registers in the lanes, and the ``clk`` insertion delay at SS is
-an open item. ``ctl_clk`` is delayed at its pin so that its registers' mean
+are capture registers in the lanes. ``ctl_clk`` is delayed at its pin so that its registers' mean
 arrival meets that of ``clk``.
 
 Port budgets count from the mean clock arrival at the block's registers as
 ``signoff`` measures it. To balance your clock against the block, use these
-means from the sign-off run of run r16:
+means from the sign-off run of run r17:
 
 .. list-table::
    :header-rows: 1
@@ -148,13 +146,13 @@ means from the sign-off run of run r16:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 275.5
-     - 217.0
-     - 187.1
+     - 273.2
+     - 215.1
+     - 185.5
    * - ``ctl_clk``
      - 291.6
      - 221.2
-     - 183.6
+     - 183.7
 
 Resets
 ------
@@ -230,8 +228,8 @@ of hold uncertainty.
 
 Every input is captured in a flop beside its pin and every output comes from
 one, so the block's side of a port path is short. Sign-off holds the clock
-of every port register within 47.05 ps of the mean. In run r16 two registers
-on scan port paths read up to 87.0 ps from the mean at SS, which is open.
+of every port register within 47.05 ps of the mean. In run r17 the farthest
+reads 33.3 ps from the mean at SS, 28.6 ps at TT and 26.4 ps at FF.
 
 Power
 -----
@@ -274,7 +272,7 @@ If your bump map differs, the drop below does not hold, and the block must
 be analysed again with your sites.
 
 The specification allows a static drop of 3% of the supply on each rail,
-and the drops of the SoC grid and the block add. In run r16 the block's own
+and the drops of the SoC grid and the block add. In run r17 the block's own
 drop, at the typical corner (0.7 V) on the full-load workload, takes the
 following share of that budget:
 
@@ -288,22 +286,22 @@ following share of that budget:
      - Left for the SoC
      - Worst point
    * - ``VDD``
-     - 1.90% (13.3 mV)
-     - 63%
-     - 1.10%
+     - 1.94% (13.6 mV)
+     - 65%
+     - 1.06%
      - a ``clk`` leaf buffer at (65.3, 41.9) um
    * - ``VSS``
-     - 2.22% (15.6 mV)
-     - 74%
-     - 0.78%
+     - 2.26% (15.8 mV)
+     - 75%
+     - 0.74%
      - the same ``clk`` leaf buffer, at (65.3, 41.6) um
 
-These drops are estimates. They were computed at 66.58 mW, in which each
+These drops are estimates. They were computed at 66.55 mW, in which each
 SRAM macro counts with its typical-only view's power plus the
 specification's assumed 3.5 mW, so they err high. ``make power-check`` gives
 the full-load power with the assumed 3.5 mW in place of the views' figure.
 
-The table gives the power of run r16 from ``make power-check``, with
+The table gives the power of run r17 from ``make power-check``, with
 extracted parasitics at the typical corner and the testbench's sustained
 workload, idle and partial-load activity. Figures that include the macros
 rest on the specification's assumed 3.5 mW for each and are estimates.
@@ -317,23 +315,23 @@ rest on the specification's assumed 3.5 mW for each and are estimates.
      - Of full load
      - Limit
    * - Full load
-     - 24.06 mW
+     - 24.03 mW
      - 100%
      -
    * - Idle
-     - 2.48 mW
+     - 2.46 mW
      - 10.3%
      - at most 15%
    * - Partial load
-     - 13.45 mW
+     - 13.42 mW
      - 55.9%
      - at most 60%
    * - Sources valid in half the cycles at random (information)
-     - 19.31 mW
-     - 80.3%
+     - 19.28 mW
+     - 80.2%
      -
 
-At full load the block draws 55.91 mW with the nine macros at 3.5 mW each
+At full load the block draws 55.89 mW with the nine macros at 3.5 mW each
 and the 0.35 mW of the nets that the macros drive.
 
 SRAM models

@@ -1,4 +1,4 @@
-Release notes, sxe 1.0
+Release notes, sxe 1.1
 ======================
 
 ``sxe`` is the stereo-shared frame extrapolation engine of a headset display
@@ -11,44 +11,45 @@ stage and full scan. The specification gives the function, the interface
 description the ports and registers, and the integration notes what you
 need to place and time the block.
 
-Release 1.0 is **not signed off**. Its layout is run r16's before the
-timing ECO, and its figures come from that layout.
+Release 1.1 is **signed off**. Its layout is run r17's: run r16's layout,
+rebuilt from a clean checkout, after the two-step timing ECO on the routed
+database. Its figures come from that layout. Release 1.0 was run r16's
+layout before its ECO and was not signed off; its four open items (setup at
+SS, the port registers' clock window, data-net slew and ``clk`` insertion)
+are closed in this release.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final layout into
-``build/views``: the GDS, the LEF abstract, Liberty models at SS, TT and FF,
+``build/views``: the GDS, the LEF abstract, Liberty models at SS, TT and FF
+(each written in a session of its own corner, with no port drivers),
 netlists with and without supply pins, the SPEF and a standalone SDC for
 each mode. The kit has one extraction model, so one SPEF serves every
-corner. The release's views were built from the layout before the ECO
-(``make views FINAL_RESULTS=build/flow/results/asap7/sxe/base``), and the
-LEF and the Liberty models are committed under ``views/``. The SRAM macros are black boxes in the GDS, and their views are
-the kit's typical-only ones, so every figure that rests on them is an
-estimate.
+corner. The LEF and the Liberty models of the release layout are committed
+under ``views/``; the LEF is unchanged from release 1.0, since the ECO moves
+no pin. The SRAM macros are black boxes in the GDS, and their views are the
+kit's typical-only ones, so every figure that rests on them is an estimate.
 
 Sign-off status
 ---------------
 
 The whole ``signoff`` run on the release layout, in both modes at SS, TT and
-FF, with ``--record``, ended::
+FF, with ``--record``, at commit 55b7317, ended::
 
-  SIGNOFF OPEN sxe (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+  SIGNOFF PASS sxe: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Every item that failed stands in ``signoff/pending`` with its figure and
-cause. ``antenna`` does not apply because the kit has no antenna rules, and
-``record`` wrote the run's figures to ``runs/signoff.csv`` without comparing
-them.
+``signoff/pending`` is empty. ``antenna`` does not apply because the kit has
+no antenna rules, and ``record`` wrote the run's figures to
+``runs/signoff.csv`` without comparing them.
 
 ``signoff run signoff/sxe.toml --release``, which accepts no open item, was
-run on the release layout. Its verdict::
+run on the same layout at the same commit (own output folder). Its
+verdict::
 
-  SIGNOFF FAIL sxe (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS sxe: 30 passed; not applicable: frozen, antenna, levels, faults
 
-With ``--release`` the open items count as failures, so the three groups
-that stand on the pending list fail there.
-
-Met in run r16
+Met in run r17
 ~~~~~~~~~~~~~~
 
 .. list-table::
@@ -57,7 +58,7 @@ Met in run r16
 
    * - Target or check
      - Limit
-     - Run r16
+     - Run r17
      - Measured by
    * - Sustained throughput, reference workload
      - at least 1.6 pixels a cycle
@@ -67,21 +68,37 @@ Met in run r16
      - at most 22 cycles
      - 20
      - ``signoff`` bench, ``workload``
+   * - Setup at SS, 5% OCV, 30 ps uncertainty
+     - no violation
+     - +6.7 ps, extracted
+     - ``signoff`` slack
    * - Hold at FF, 8 ps uncertainty
      - no violation
-     - +4.4 ps, extracted
+     - +8.3 ps, extracted
      - ``signoff`` slack
+   * - ``clk`` insertion delay at SS
+     - at most 350 ps
+     - 340.8 ps (mean 293.7 ps)
+     - ``make clock-report``
    * - ``ctl_clk`` insertion delay at SS
      - at most 420 ps
      - 315.1 ps
      - ``make clock-report``
    * - Clock-pin slew
      - at most 60 ps
-     - 42.6 ps at TT, no pin over
+     - 43.4 ps at TT, no pin over
      - ``signoff`` clocks
+   * - Port registers' clock from the mean
+     - at most 47.05 ps
+     - 33.3 ps at SS, 28.6 ps at TT, 26.4 ps at FF
+     - ``signoff`` clocks
+   * - Slew, capacitance and fanout
+     - Liberty's limits (slew 320 ps)
+     - no pin over at any corner
+     - ``signoff`` electrical
    * - Static IR drop
      - at most 3% a rail
-     - ``VDD`` 1.90%, ``VSS`` 2.22% (estimates)
+     - ``VDD`` 1.94%, ``VSS`` 2.26% (estimates)
      - ``signoff`` ir
    * - DRC, LVS, routing, parasitics
      - clean
@@ -97,7 +114,7 @@ Met in run r16
      - ``signoff`` coverage, mutants
    * - SLVT share of cells
      - at most 28%
-     - 12.11%
+     - 12.14%
      - ``make cell-check``
    * - Flops behind clock gates
      - at least 90%
@@ -124,46 +141,20 @@ Met in run r16
      - pass
      - ``make x-check``
 
-Open in run r16
-~~~~~~~~~~~~~~~
+What the ECO changed
+~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 36 42
+The ECO moved the clock pins of six lane clock gates off the tree builder's
+delay buffers and lifted nine leaf buffers up their own gated branches, so
+the registers below them are clocked earlier; it added 55 buffers for slew
+(ten of them beside drivers that repair_design left over the limit),
+resized 25 cells and added 135 hold buffers. Run r17's record lists each move. The clock
+tree is otherwise the tree builder's, with the leaf split of release 1.0.
 
-   * - Item
-     - Run r16
-     - Cause
-   * - Setup at SS (``signoff`` slack)
-     - -4.3 ps on one endpoint, a bilinear filter's ``row_fraction_y`` to
-       ``result``
-     - The timing ECO met it (+8.5 ps), but its script wrote the database
-       after extraction, which dropped the router's patches, and that
-       layout failed routing and DRC. The script now writes first; that ECO
-       has not been run yet.
-   * - Port register skew (``signoff`` clocks)
-     - 2 of 632 port registers up to 87.0 ps from the mean at SS against
-       47.05 ps (75.7 ps at TT, 69.9 ps at FF)
-     - They are capture registers at the ends of scan chains, on a leaf net
-       that is split at the macro row. They sit one buffer level below
-       their neighbours, and no skew repair follows the split.
-   * - Slew on data nets (``signoff`` electrical)
-     - 50 pins over 320 ps at SS, worst 343.5 ps, 8 at TT and 20 at FF
-     - The nets lie in and near the capture channels, and their routed
-       wires came out longer than global routing estimated. The repair after
-       global routing does not see them.
-   * - ``clk`` insertion delay at SS (``make clock-report``)
-     - 394.4 ps at most against 350 ps, mean 296.1 ps
-     - Splitting the leaf nets at the macro row (runs r15 and r16) cut the
-       clock-pin slew but not the trunk above the clock gates, which arrive
-       at 225.8 ps on the median. The capture logic in the macro channels
-       (runs r11 and r12) and macro pairs back to back (run r14) missed the
-       cap too.
-
-Known weaknesses that no check fails: the ECO session and the views'
-constraint session, which re-read the working constraints with both
-corners loaded, read setup at SS 25 ps worse than sign-off and the flow's
-final report do; the cause has not been traced.
+Known weaknesses that no check fails: the slack margins are small (setup
++6.7 ps at SS, hold +8.3 ps at FF), and the ECO's own figures between its
+clock moves leave out the moved pins' new wires, which is why it routes the
+block twice.
 
 Power
 -----
@@ -172,7 +163,7 @@ Power
 at the typical corner, on the testbench's sustained workload, idle and
 partial-load runs. The idle and partial-load ratios above compare
 standard-cell power only. With sources valid in half the cycles at random,
-the cells draw 80.3% of full load (information only).
+the cells draw 80.2% of full load (information only).
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +173,7 @@ the cells draw 80.3% of full load (information only).
      - Power
      - Basis
    * - Standard cells, without the SRAM macros
-     - 24.06 mW
+     - 24.03 mW
      - measured
    * - Nets that the macros drive
      - 0.35 mW
@@ -191,36 +182,42 @@ the cells draw 80.3% of full load (information only).
      - 31.50 mW
      - assumed
    * - Total with the macros
-     - 55.91 mW
+     - 55.89 mW
      - estimate
    * - ``signoff`` power
-     - 66.58 mW
+     - 66.55 mW
      - estimate
 
-Of the 24.06 mW of standard cells, 0.19 mW charges the macros' input pins,
+Of the 24.03 mW of standard cells, 0.19 mW charges the macros' input pins,
 whose capacitance only the typical-only views give. The ``signoff`` figure
 adds the assumed 3.5 mW to each macro's view power (10.6 mW by the views),
 so it errs high, and the static IR drop above rests on it.
 
-Not run
--------
+How it was run
+--------------
 
-Run r16 was built by ``make signoff`` from a clean checkout, in the starts
-that its run record describes. The release layout's final stage, views,
-whole ``signoff`` run and project checks were run by their own commands on
-the layout before the ECO, because ``make signoff`` judges the ECO's layout
-when one exists. The ECO with the corrected script has not been run.
+Run r17's base layout was built by ``make final`` from a clean checkout of
+commit 29ff7fc with an empty build folder (its final netlist is byte-equal
+to run r16's). In that build folder, ``make eco`` and ``make views`` ran at
+commit 234e7d1, and at commit 55b7317, which commits those views and the
+empty pending list, the steps that ``make signoff`` runs after the views
+were run by their own commands: ``signoff run ... -D variant=eco
+--record`` side by side with ``make clock-report``, ``x-check``,
+``scan-check``, ``cell-check``, ``power-check`` and ``floorplan-check``. One
+``make signoff`` from an empty build folder at the release commit has not
+been run as a whole.
 
 Rebuilding
 ----------
 
 ``make signoff`` builds the block from the sources through synthesis,
-placement, the clock tree, routing, GDS and the timing ECO, and builds the
+placement, the clock tree, routing, GDS and the two-step ECO, and builds the
 views. It then runs the whole ``signoff`` on the ECO's layout, or on the
 flow's own final stages when the ECO fails, and the project's checks (clock
 report, four-state reset run, scan, cell shares, power ratios and
 floorplan). From a clean checkout every stage is built. In a kept build
 folder a stage is built again when one of its inputs has changed. Every
 step runs, and the target ends with ``make signoff: PASS`` only when all of
-them pass. It takes hours. The detailed route of run r16 took 43 minutes
-on 8 threads and peaked at 26.0 GB.
+them pass. From an empty build folder it takes about three and a half hours
+on 8 threads; each of the three detailed routes (the flow's and the ECO's
+two) takes about 35 to 45 minutes and peaks near 28 GB.

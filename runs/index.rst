@@ -152,3 +152,12 @@ the SRAM views are estimates, because those views are typical only.
      - 0 after nine passes
      - 9,453
      - 60,171 synthesized
+   * - `r17 <r17_eco.rst>`_ (release 1.1, r16 rebuilt and its two-step ECO; signed off)
+     - GDS and a whole sign-off run (extracted slack), SIGNOFF PASS
+     - 6.7
+     - 0
+     - 8.3
+     - 0
+     - 0 after seven and eight passes (the ECO's two routes)
+     - 9,468
+     - 60,171 synthesized, 67,543 final

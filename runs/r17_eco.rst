@@ -178,3 +178,87 @@ The final stage of the ``eco`` variant then read::
 The ECO takes about 80 minutes on 8 threads, two thirds of it in the two
 detailed routes, so ``make signoff`` from an empty build folder takes about
 three hours (run r16's base layout about 75 minutes).
+
+.. image:: r17_route.png
+   :width: 600
+
+The picture is the final layout's cells (``make final-picture`` in the
+run's build folder).
+
+Sign-off
+--------
+
+A first ``signoff run --only slack,clocks,electrical`` on the layout (own
+output folder) passed every item and failed only on the three pending rows
+that no longer matched anything. Commit 55b7317 then committed the views of
+this layout (``make views-commit``) and emptied ``signoff/pending``, and at
+that commit ``signoff run signoff/sxe.toml -D flow=build/flow -D
+variant=eco -D views=build/views -j 8 --record`` ran side by side with the
+project's checks of ``make signoff``::
+
+  PASS  rebuilt      4 of 4 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  routing      5 of 5 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  (and 21 more groups passed)
+  figures: ... cell_area_um2=9468.2 wire_length_um=5.1543e+05 power_mw=66.547
+           setup_slack_ns=0.006726 hold_slack_ns=0.008305 ...
+  SIGNOFF PASS sxe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+  clock report: clk        8053 registers  insertion min  212.0  mean  293.7  max  340.8 ps  skew  128.8 ps  cap  350 ps  ok
+  clock report: ctl_clk     122 registers  insertion min  303.3  mean  310.3  max  315.1 ps  skew   11.8 ps  cap  420 ps  ok
+  clock report: PASS (func and shift, slow and fast)
+  x check: PASS
+  scan check: PASS (32 chains, 8166 flops, lengths 122 to 260)
+  cell check: SLVT share 12.14% (limit 28%); gated share 98.43% (at least 90%); PASS
+  power ratios: idle 10.3%, partial load 55.9% of 24.033 mW; PASS
+  floorplan check: utilization 53.4%; 32 chains, longest 260; PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run r16 (release 1.0)
+     - Run r17 (release 1.1)
+   * - Setup at SS (sign-off)
+     - -4.3 ps on one endpoint
+     - +6.7 ps
+   * - Hold at FF (sign-off)
+     - +4.4 ps
+     - +8.3 ps
+   * - Port register clock from the mean, SS
+     - 87.0 ps on two registers (47.05 allowed)
+     - 33.3 ps
+   * - Pins over the slew limit at SS
+     - 50, worst 343.5 ps
+     - 0
+   * - ``clk`` insertion at SS, least, mean and most
+     - 213.7, 296.1, 394.4 ps
+     - 212.0, 293.7, 340.8 ps
+   * - Clock-pin slew at TT
+     - 42.6 ps
+     - 43.4 ps
+   * - IR drop, VDD and VSS
+     - 1.90%, 2.22%
+     - 1.94%, 2.26%
+   * - Standard cells, final
+     - 67,353
+     - 67,543
+   * - Groups passed
+     - 26 (open: slack, clocks, electrical)
+     - 29, SIGNOFF PASS
+
+``signoff run signoff/sxe.toml ... --release`` at the same commit, with its
+own output folder, ended ``SIGNOFF PASS sxe: 30 passed; not applicable:
+frozen, antenna, levels, faults``.
+
+What was not run: one ``make signoff`` from an empty build folder at the
+release commit as a single command; its steps ran as described above, in
+one build folder that started empty, across three commits that changed
+only the ECO, the views and the documents. The views (``make views``) ran at
+234e7d1 and were not rebuilt at 55b7317; the ``rebuilt`` group compared the
+committed views with them and passed.

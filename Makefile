@@ -11,11 +11,21 @@ FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/sxe/base
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/sxe/eco
 ECO_LOGS     = $(FLOW_WORK)/logs/asap7/sxe/eco
 # Margins of the ECO's timing repair, in ps. The ECO routes the whole block
-# again, which moves slack by a few picoseconds either way.
-ECO_HOLD_MARGIN ?= 10
+# again, which moved clock arrivals by up to 24 ps in run r18 and left hold
+# at -28.9 ps at FF after a repair with 10 ps of margin; the hold paths that
+# missed were scan paths (a flop's output straight into the next scan input),
+# whose buffers cost no setup.
+ECO_HOLD_MARGIN ?= 20
 ECO_SETUP_MARGIN ?= 10
-# The ECO's clock step moves clock pins only if a register of clk ends after
-# this many ps at SS, or a port register outside the window less 12 ps
+# The ECO's timing step lifts the leaf buffer of each port register later
+# than the window less this many ps after its clock's mean, at SS and at FF
+ECO_PORT_MARGIN ?= 15
+# The ECO's clock step moves clock pins only if ECO_CLOCK_MOVES is 1 and a
+# register of clk ends after this many ps at SS, or a port register lies
+# outside the window less 12 ps. The clock stage builds the tree and the ECO
+# repairs timing, so by default the step passes the routed base on unchanged:
+# its moves gained 3 ps on run r18's tree once routed.
+ECO_CLOCK_MOVES ?= 0
 ECO_CLOCK_LATE ?= 340
 # How the ECO routes: "changed" routes again only the nets that it changes
 # and falls back to the whole block when its passes leave markers, open nets
@@ -27,8 +37,9 @@ ECO_ROUTE ?= whole
 # nets named by the markers left after them are released and routed again
 ECO_ROUTE_ITERATIONS ?= 4
 # Slew and capacitance margin of the ECO's design repair, in percent of the
-# limits
-ECO_SLEW_MARGIN ?= 10
+# limits. It is judged on the base's wires, and in run r18 the new route left
+# 21 pins over the limit after a repair with 10%.
+ECO_SLEW_MARGIN ?= 20
 # The buffer that the ECO puts behind a scan flop whose net misses the slew
 # limit
 ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_L
@@ -90,7 +101,7 @@ ECO_ARGS = SXE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) SXE_ECO_BASE_SPEF=$(abspath
 	SXE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SXE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	SXE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) SXE_ECO_SLEW_CELL=$(ECO_SLEW_CELL) \
 	SXE_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) SXE_ECO_CLOCK_LATE=$(ECO_CLOCK_LATE) \
-	SXE_ECO_ROUTE=$(ECO_ROUTE)
+	SXE_ECO_ROUTE=$(ECO_ROUTE) SXE_ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES) SXE_ECO_PORT_MARGIN=$(ECO_PORT_MARGIN)
 
 # The clock step runs again on its own result, up to ECO_CLOCK_ROUNDS times,
 # until it finds nothing to move, since the moved pins' wires are judged only

@@ -118,7 +118,10 @@ proc sxe_keep_widths {stage} {
 lassign [sxe_insertion clk] count low mean high
 set window [sxe_port_window]
 set port_late [lindex [sxe_port_offsets slow] 0 0]
-if {$step eq "clock" && $high <= $::env(SXE_ECO_CLOCK_LATE) && $port_late <= $window - 12} {
+if {$step eq "clock" && !$::env(SXE_ECO_CLOCK_MOVES)} {
+  utl::info FLW 990 [format "eco clock: latest register %.1f ps, port registers at most %+.1f ps, no moves asked for" $high $port_late]
+}
+if {$step eq "clock" && (!$::env(SXE_ECO_CLOCK_MOVES) || ($high <= $::env(SXE_ECO_CLOCK_LATE) && $port_late <= $window - 12))} {
   utl::info FLW 990 [format "eco clock: latest register %.1f ps, port registers at most %+.1f ps, nothing to move" $high $port_late]
   if {$::env(SXE_ECO_CLOCK_ROUND) == 1} {
     write_db $out/eco_clock.odb
@@ -150,6 +153,26 @@ if {$step eq "clock"} {
   sxe_insertion_report "eco clock lifted" clk
   sxe_port_clock_report "eco clock lifted"
 } else {
+  # Bring late port registers in, at both corners
+  # The port registers' window is judged at every corner, and in run r18 the
+  # fast corner's was the wider (+59.0 ps against +51.0 ps at SS). Each late
+  # register's leaf buffer climbs its own branch, as in the clock stage.
+  # The moved pins' new wires are left out of the parasitics until the
+  # route, so the target leaves room for them, and no register is lifted
+  # to an estimate earlier than the window less the margin before the mean
+  # (a first trial lifted registers at +33.6 ps to -48.5 ps).
+  set ::sxe_moves {}
+  set ::sxe_checks {}
+  foreach corner {slow fast} {
+    set lifted [sxe_port_clock_fix $corner [expr {$window - $::env(SXE_ECO_PORT_MARGIN)}] [expr {$window / 2}] 1 \
+      [expr {$::env(SXE_ECO_PORT_MARGIN) - $window}]]
+    utl::info FLW 990 "eco timing: [llength $lifted] leaf buffers of late port registers lifted at the $corner corner"
+    sxe_read_spef $base_spef
+  }
+  foreach corner {slow fast} {
+    sxe_port_clock_report "eco timing lifted" $corner
+  }
+
   # Repair slew and capacitance on the extracted wires
   # The margin leaves room for the wires of the new route.
   repair_design -slew_margin $::env(SXE_ECO_SLEW_MARGIN) -cap_margin $::env(SXE_ECO_SLEW_MARGIN)
@@ -320,6 +343,16 @@ foreach inst $resized {
   }
 }
 utl::info FLW 991 "eco: [dict size $changed] nets to route again, $repinned resized cells with new pin shapes"
+
+# Trials may stop here (SXE_ECO_STOP=route) and keep the unrouted database
+if {[info exists ::env(SXE_ECO_STOP)] && $::env(SXE_ECO_STOP) eq "route"} {
+  write_db $out/eco_${step}_unrouted.odb
+  sxe_port_clock_report "eco $step before route" slow
+  sxe_port_clock_report "eco $step before route" fast
+  report_corners "eco $step before route"
+  puts "eco $step: stopped before the route"
+  exit
+}
 
 # Remove the changed nets' wires and route them globally
 # The detailed router lays tracks on every net that has guides, wired or not,

@@ -224,7 +224,7 @@ proc sxe_undo_moves {} {
 # within the target, else the one with the least estimate, and returns the
 # buffer's name, or nothing when no net helps by 5 ps or more. Every register
 # on the buffer's net moves with it.
-proc sxe_lift_buffer {pin value target label {apply 1}} {
+proc sxe_lift_buffer {pin value target label {apply 1} {floor ""}} {
   set iterm [lindex [sta::sta_to_db_pin $pin] 0]
   set buffer [sxe_driver [$iterm getNet]]
   if {$buffer eq "NULL" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
@@ -247,6 +247,9 @@ proc sxe_lift_buffer {pin value target label {apply 1}} {
     if {$level > 0} {
       set late [sxe_pin_late "[$up getName]/[[$driver getMTerm] getName]"]
       set estimate [expr {$value - ($base - $late)}]
+      if {$floor ne "" && $estimate < $floor} {
+        break
+      }
       if {$best eq "" || abs($estimate) < abs([lindex $best 1])} {
         set best [list $net $estimate]
       }
@@ -277,7 +280,7 @@ proc sxe_lift_buffer {pin value target label {apply 1}} {
 
 # Port registers later than the threshold after their clock's mean, aiming
 # at the target; early ones are reported, not moved
-proc sxe_port_clock_fix {corner threshold target {apply 1}} {
+proc sxe_port_clock_fix {corner threshold target {apply 1} {floor ""}} {
   set lifted {}
   foreach entry [sxe_port_offsets $corner] {
     lassign $entry offset clock pin
@@ -288,7 +291,7 @@ proc sxe_port_clock_fix {corner threshold target {apply 1}} {
     if {$driver ne "NULL" && [[$driver getInst] getName] in $lifted} {
       continue
     }
-    set name [sxe_lift_buffer $pin $offset $target "port clock" $apply]
+    set name [sxe_lift_buffer $pin $offset $target "port clock" $apply $floor]
     if {$name ne ""} {
       lappend lifted $name
     }

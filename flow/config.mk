@@ -71,8 +71,13 @@ export IO_PLACER_V          = M5
 export PDN_TCL = $(SXE_FLOW_DIR)/pdn.tcl
 
 # Routing layers
+# Clock nets take M5 to M7. On M4 to M7, run r18's tree read its latest
+# register at 395.2 ps on a fresh global route, and on M5 to M7 at 360.0 ps,
+# with every port register inside its window: the gate nets that reach from
+# one channel into the next (a lane gate's net of 160 um, 60 ps of wire on
+# M4) lose most of their delay on the upper layers. Signal nets keep M2 to M7.
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
 
 # Placement

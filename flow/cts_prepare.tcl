@@ -8,6 +8,11 @@ set dbu [$block getDbUnitsPerMicron]
 # the tree builder insert buffers for a delay that the routed tree never has.
 set_wire_rc -clock -layer $::env(SXE_CLOCK_WIRE_LAYER)
 
+# Route clock nets on the layers that the estimate assumes
+# The floorplan stage sets the routing layers as well; this repeats the clock
+# layers so that a placement made with other settings routes its tree there.
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 # Move each stall register beside the clock gates it enables
 # The stall copies enable the gates of every stage, and the gates sit early in
 # the tree, so each copy goes to the median of its own gates.

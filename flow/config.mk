@@ -130,6 +130,9 @@ export SXE_CLOCK_GATE_CELL    = ICGx4_ASAP7_75t_SL
 export SXE_CLOCK_DELAY_CELL   = BUFx4_ASAP7_75t_SL
 export SXE_CLOCK_SPLIT_CELL   = BUFx12_ASAP7_75t_SL
 export SXE_CLOCK_WIRE_LAYER   = M5
+# The clock stage's copy of the clock routing layers (the flow clears
+# MIN_CLK_ROUTING_LAYER and MAX_ROUTING_LAYER before that stage)
+export SXE_CLOCK_ROUTE_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export SXE_STALL_PATTERN      = u_lanes.u_arbiter.stall*
 # Clock moves after the split, on global-route parasitics at SS: gates whose
 # registers end after SXE_CLOCK_LATE and registers after SXE_CLOCK_LEAF_LATE

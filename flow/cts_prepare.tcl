@@ -11,7 +11,7 @@ set_wire_rc -clock -layer $::env(SXE_CLOCK_WIRE_LAYER)
 # Route clock nets on the layers that the estimate assumes
 # The floorplan stage sets the routing layers as well; this repeats the clock
 # layers so that a placement made with other settings routes its tree there.
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(SXE_CLOCK_ROUTE_LAYERS)
 
 # Move each stall register beside the clock gates it enables
 # The stall copies enable the gates of every stage, and the gates sit early in

@@ -27,11 +27,14 @@ ECO_PORT_MARGIN ?= 15
 # its moves gained 3 ps on run r18's tree once routed.
 ECO_CLOCK_MOVES ?= 0
 ECO_CLOCK_LATE ?= 340
-# How the ECO routes: "changed" routes again only the nets that it changes
-# and falls back to the whole block when its passes leave markers, open nets
-# or DRT-1231; "whole" routes every signal net again, as run r17's ECO did.
+# How the ECO routes: "held" routes only the changed nets in a scratch
+# design in which every other net's wires are special wiring, and reads
+# their wires back; "changed" routes them in the ECO's own database; both
+# fall back to the whole block when their passes leave markers, open nets
+# or DRT-1231. "whole" routes every signal net again, as run r17's ECO did.
 # Release 1.2 uses "whole": in run r18 the passes on changed nets stopped with
-# DRT-1231 on scan enable pins in every pass.
+# DRT-1231 on scan enable pins in every pass, and the held-wire route's first
+# trial ended its 0th pass on 2,238 markers around the new cells.
 ECO_ROUTE ?= whole
 # Search-and-repair iterations of the ECO's first detailed route passes;
 # nets named by the markers left after them are released and routed again

@@ -449,8 +449,124 @@ proc sxe_release {nets} {
 
 set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
 set report $::env(REPORTS_DIR)/eco_${step}_route_drc.rpt
-set rerouted_all [expr {$::env(SXE_ECO_ROUTE) eq "whole"}]
-for {set pass 1} {$pass <= 3 && !$rerouted_all} {incr pass} {
+# Route the changed nets around held wires
+# Every net that keeps its wires goes to a scratch design as special wiring
+# (flow/eco_hold.py), where the global and detailed routers take its shapes
+# as fixed and route only the changed nets; their new wires come back into
+# this database by read_def -floorplan_initialize, which gives wires to the
+# nets that it names and changes nothing else. Neither the untouched nets
+# nor the clock's wires move. A pass that leaves markers releases the nets
+# that they name, which lose their wires and join the next pass.
+proc sxe_scratch_markers {report} {
+  set names {}
+  if {![file exists $report]} {
+    error "eco: the scratch route wrote no marker report"
+  }
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regsub {^net:} $source {} name]} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $handle
+  return [lsort -unique $names]
+}
+proc sxe_route_held {step out} {
+  global changed
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set pass_start [clock seconds]
+    set stem $out/eco_${step}_held_$pass
+    file delete -force $stem.drc $stem.routed.def
+    # Keep-out boxes around the new cells: nets with wires on M1 to M3 over
+    # them are released, since a held wire over a new pin leaves it without
+    # access (the first trial ended its 0th pass on 2,238 markers, 496 of
+    # them shorts on M2)
+    set handle [open $stem.keepout w]
+    foreach inst [$block getInsts] {
+      if {![dict exists $::cells_before [$inst getName]]} {
+        set box [$inst getBBox]
+        puts $handle "[expr {[$box xMin] - 50}] [expr {[$box yMin] - 50}] [expr {[$box xMax] + 50}] [expr {[$box yMax] + 50}]"
+      }
+    }
+    close $handle
+    write_def $stem.patch.def
+    exec python3 $::env(SXE_FLOW_DIR)/eco_hold.py hold $stem.patch.def $stem.scratch.def $::env(TECH_LEF) \
+      $stem.keepout $stem.released >@ stdout
+    set handle [open $stem.released]
+    set released_names [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach name $released_names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: released net $name is not in the database"
+      }
+      dict set changed $name $net
+      sxe_unroute [list $net]
+    }
+    utl::info FLW 996 "eco: held-wire route pass $pass, [llength $released_names] nets released around new cells"
+    set ::env(SXE_SCRATCH_DEF) $stem.scratch.def
+    set ::env(SXE_SCRATCH_ROUTED) $stem.routed.def
+    set ::env(SXE_SCRATCH_DRC) $stem.drc
+    # The first two passes stop after ten iterations, since a marker against
+    # a held wire stays through every iteration; the last runs to the end
+    set ::env(SXE_SCRATCH_ITERATIONS) [expr {$pass < 3 ? 10 : 0}]
+    set status [catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+      $::env(SXE_FLOW_DIR)/eco_scratch.tcl > $stem.log 2>@1} message]
+    set handle [open $stem.log]
+    set text [read $handle]
+    close $handle
+    utl::info FLW 996 "eco: held-wire route pass $pass took [expr {[clock seconds] - $pass_start}] s"
+    if {[string first "eco scratch: done" $text] < 0} {
+      utl::warn FLW 996 "eco: the scratch route of pass $pass did not finish, see $stem.log"
+      return 0
+    }
+    set names [sxe_scratch_markers $stem.drc]
+    if {![llength $names]} {
+      exec python3 $::env(SXE_FLOW_DIR)/eco_hold.py splice $stem.routed.def $stem.splice.def >@ stdout
+      read_def -floorplan_initialize $stem.splice.def
+      set open {}
+      dict for {name net} $changed {
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend open $name
+        }
+      }
+      if {[llength $open]} {
+        utl::warn FLW 996 "eco: [llength $open] changed nets came back without wires: [lrange $open 0 9]"
+        return 0
+      }
+      utl::info FLW 996 "eco: held-wire route pass $pass clean, [dict size $changed] nets routed"
+      return 1
+    }
+    set released 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed $name]} {
+        dict set changed $name $net
+        sxe_unroute [list $net]
+        incr released
+      }
+    }
+    utl::warn FLW 996 "eco: held-wire route pass $pass left markers on [llength $names] nets, $released released: [lrange $names 0 19]"
+    if {!$released} {
+      return 0
+    }
+  }
+  return 0
+}
+if {$::env(SXE_ECO_ROUTE) eq "held"} {
+  set rerouted_all [expr {![sxe_route_held $step $out]}]
+  if {$rerouted_all} {
+    utl::warn FLW 996 "eco: the held-wire route failed"
+  }
+} else {
+  set rerouted_all [expr {$::env(SXE_ECO_ROUTE) eq "whole"}]
+}
+for {set pass 1} {$pass <= 3 && !$rerouted_all && $::env(SXE_ECO_ROUTE) ne "held"} {incr pass} {
   set pass_start [clock seconds]
   set arguments [list -output_drc $report -verbose 1]
   if {$pass < 3} {

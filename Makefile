@@ -20,6 +20,9 @@ ECO_SETUP_MARGIN ?= 10
 # The ECO's timing step lifts the leaf buffer of each port register later
 # than the window less this many ps after its clock's mean, at SS and at FF
 ECO_PORT_MARGIN ?= 15
+# and, if not 0, the leaf buffer of each register of clk later than this
+# many ps at SS
+ECO_LATE_LIFT ?= 0
 # The ECO's clock step moves clock pins only if ECO_CLOCK_MOVES is 1 and a
 # register of clk ends after this many ps at SS, or a port register lies
 # outside the window less 12 ps. The clock stage builds the tree and the ECO
@@ -104,7 +107,7 @@ ECO_ARGS = SXE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) SXE_ECO_BASE_SPEF=$(abspath
 	SXE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SXE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	SXE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) SXE_ECO_SLEW_CELL=$(ECO_SLEW_CELL) \
 	SXE_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) SXE_ECO_CLOCK_LATE=$(ECO_CLOCK_LATE) \
-	SXE_ECO_ROUTE=$(ECO_ROUTE) SXE_ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES) SXE_ECO_PORT_MARGIN=$(ECO_PORT_MARGIN)
+	SXE_ECO_ROUTE=$(ECO_ROUTE) SXE_ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES) SXE_ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) SXE_ECO_LATE_LIFT=$(ECO_LATE_LIFT)
 
 # The clock step runs again on its own result, up to ECO_CLOCK_ROUNDS times,
 # until it finds nothing to move, since the moved pins' wires are judged only

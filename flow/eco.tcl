@@ -173,6 +173,16 @@ if {$step eq "clock"} {
     sxe_port_clock_report "eco timing lifted" $corner
   }
 
+  # Bring the latest registers in, when asked (SXE_ECO_LATE_LIFT, in ps at
+  # SS; 0 leaves them): each register's leaf buffer climbs its own branch
+  # toward 15 ps under the threshold, as run r17's ECO did
+  if {$::env(SXE_ECO_LATE_LIFT) > 0} {
+    set lifted [sxe_late_clock_fix clk $::env(SXE_ECO_LATE_LIFT) [expr {$::env(SXE_ECO_LATE_LIFT) - 15}]]
+    utl::info FLW 990 "eco timing: [llength $lifted] leaf buffers of registers after $::env(SXE_ECO_LATE_LIFT) ps lifted"
+    sxe_read_spef $base_spef
+    sxe_insertion_report "eco timing lifted" clk
+  }
+
   # Repair slew and capacitance on the extracted wires
   # The margin leaves room for the wires of the new route.
   repair_design -slew_margin $::env(SXE_ECO_SLEW_MARGIN) -cap_margin $::env(SXE_ECO_SLEW_MARGIN)

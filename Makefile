@@ -21,8 +21,10 @@ ECO_SETUP_MARGIN ?= 10
 # than the window less this many ps after its clock's mean, at SS and at FF
 ECO_PORT_MARGIN ?= 15
 # and, if not 0, the leaf buffer of each register of clk later than this
-# many ps at SS
-ECO_LATE_LIFT ?= 0
+# many ps at SS. Run r19's routed base read its latest register at 355.1 ps
+# extracted, against the 350 ps cap, and the whole-block route moves the
+# clock by a few tens of ps either way (run r18: 400.0 to 375.9 ps).
+ECO_LATE_LIFT ?= 340
 # The ECO's clock step moves clock pins only if ECO_CLOCK_MOVES is 1 and a
 # register of clk ends after this many ps at SS, or a port register lies
 # outside the window less 12 ps. The clock stage builds the tree and the ECO

@@ -583,7 +583,7 @@ tree: they are taken off before the tree and joined to their gated clocks
 after it. A leaf net whose sinks lie in more than one space of the macro
 row (a channel, a gap behind a macro, or the band above) gets one buffer for
 each space after the tree is built. The net above those buffers then drives
-buffers only, and the router keeps such nets on the clock layers (M4 to M7)
+buffers only, and the router keeps such nets on the clock layers (M5 to M7)
 over the macros, where a leaf net would take M2 and M3 round them (run r10
 had 185 register clock pins over 60 ps of slew at global route, run r15 had
 10). The double-spacing rule that the tree builder gives each tree's root net
@@ -608,14 +608,17 @@ legalization. The thresholds lie above the cap because global-route
 parasitics read the tail later than the routed layout: run r16's tree read
 407.8 ps there against 394.4 ps extracted. The tree is then routed once.
 
-These moves do not close the tail of the tree with spare cells. In run r18
-the latest register read 393.7 ps at the end of the clock stage on a fresh
-global route and 400.0 ps extracted after routing, and ten port registers
-lay outside their window. The post-route ECO's clock step repeats the moves
-on extracted parasitics when the routed layout misses; it closed run r16's
-tree (394.4 to 342.1 ps), but gained only 3 ps on run r18's, whose late
-branches are capture lanes without padding. ``clk`` insertion at SS and the
-port registers' window are therefore open on run r18's layout. ``ctl_clk`` is delayed at its pin until its
+Clock nets are routed on M5 to M7 (signal nets on M2 to M7). The tree
+builder clusters clock gates by distance, and some gate nets reach from one
+channel into the next: in run r18 one leaf buffer drove six lane gates of
+strip 1 in the neighbouring channel through 160 um of wire, 60 ps of it on
+M4, and those lanes held the latest registers, the port registers outside
+their window and the hold misses at FF. On M5 to M7 the same tree read
+360.0 ps at its latest register on a fresh global route, against 395.2 ps
+on M4 to M7; feed buffers at the far gates gained 3 ps, since the long wire
+stays (run r19's clock-stage record). In run r19 the latest register read
+369.1 ps at the end of the clock stage and 366.5 ps at global route, every
+port register inside its window. ``ctl_clk`` is delayed at its pin until its
 registers' mean arrival meets that of ``clk``. The planned insertion was 300 ps at the slow
 corner; run r10 put the ``clk`` registers at 311 ps on average with
 placement wires. The grid has M1 and M2 rails, M5 straps over the macros to
@@ -687,21 +690,34 @@ Engineering changes
 ~~~~~~~~~~~~~~~~~~~
 
 ``make eco`` works on the routed database in two steps. The clock step
-passes the base on unchanged when every ``clk`` register's clock arrives by
-340 ps at SS and no port register is more than 12 ps inside the edge of its
-window, on the final stage's extracted parasitics. Otherwise it lifts late
-gates up their padding, then late leaf buffers and port registers up their
-own branch, as the clock stage does, and routes the changed nets. The
-timing step repairs slew and capacitance, then setup by threshold swaps,
-pin swaps, cloned gates and buffers, then hold by buffers. A resize to
+passes the routed base on unchanged unless ``ECO_CLOCK_MOVES=1``; with it,
+it lifts late gates up their padding and late leaf buffers and port
+registers up their own branch, as the clock stage does, on the final
+stage's extracted parasitics. The timing step first lifts the leaf buffer
+of every port register later than its window less 15 ps after the mean, at
+SS and at FF, never to an estimate earlier than the window less 15 ps
+before it. It then repairs slew and capacitance with a 20% margin, setup by
+threshold swaps, pin swaps, cloned gates and buffers, and hold by buffers
+with a 20 ps margin at FF, all on the base's extracted wires. A resize to
 another width is undone, and every cell of the routed base is locked while
 the new cells are legalized, so the base keeps its placement and its clock
-tree's cells. In each step only the nets that change, or whose pins change
-shape, lose their wires and get guides, and the detailed router leaves
-every other wire in place. Nets named by the markers of the first passes,
-or by a stop with DRT-1231, are released to the router and routed in a
-further pass. The ``[frozen]`` table of ``signoff/sxe.toml`` holds the ECO
+tree's cells. The ``[frozen]`` table of ``signoff/sxe.toml`` holds the ECO
 to this against the routed base.
+
+The ECO then routes every signal net again (``ECO_ROUTE=whole``), which
+moves wires of nets that it did not change, the clock's among them; the
+margins above leave room for that. Two modes that route only the changed
+nets are built but not yet proven. ``ECO_ROUTE=changed`` removes the
+changed nets' wires in the ECO's own database and releases to the router
+the nets named by the markers of its first passes or by a stop with
+DRT-1231; in run r18 its passes ended on markers against wires without
+guides and on DRT-1231 at an untouched scan enable pin. ``ECO_ROUTE=held``
+writes the design to a scratch session in which every other net's wires
+are special wiring, routes the changed nets there, and reads their wires
+back with ``read_def -floorplan_initialize``; its first trial ended its
+first detailed-route pass on 2,238 markers where held wires crossed new
+cells' pins (run r19's ECO record). Both fall back to the whole-block route
+when their passes leave markers or open nets.
 
 Verification
 ------------

@@ -1,0 +1,90 @@
+Run r19, ECO: port registers, margins and the held-wire route
+==============================================================
+
+Run r18's ECO layout failed sign-off on the port registers' window, on hold
+at FF and on slew at SS (run r18's release record). Its clock step had
+passed the routed base on, so the timing step moved no clock pin; it
+repaired hold with 10 ps of margin and slew with 10% on the base's wires,
+and then routed every signal net again, which moved the clock (latest
+register 400.0 to 375.9 ps).
+
+What run r18's layout showed
+----------------------------
+
+The 25 hold misses at FF were all scan paths, a flop's output straight
+into the next flop's scan input, into capture lanes of strip 1. The worst::
+
+  Startpoint: u_hist_in.beat[5]$_DFF_P_
+  Endpoint: u_lanes.g_strip[1].g_bank[3].u_capture.g_lane[0].first[13]$_DFF_P_
+       2   11.8   74.6   60.5  233.7 v u_hist_in.beat[5]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+                  78.7    8.9  242.6 v u_lanes.g_strip[1].g_bank[3].u_capture.g_lane[0].first[13]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+                        275.5  275.5   clock network delay (propagated)      (capture)
+                              -28.9   slack (VIOLATED)
+
+The launching flop's clock arrived at 173.2 ps and the capturing flop's at
+275.5 ps, behind one of the six lane gates whose gate wire took 60 ps
+(run r19's clock-stage record). The path has no cell to swap, so no
+threshold swap on the routed layout could mend it; it needs a buffer, and
+more margin before a route that moves the clock.
+
+The worst slew pin at SS, ``_088359_/A`` at 349.2 ps, is driven by a
+capture flop (SDFHx1, the only scan flop) through 21.5 fF of wire.
+
+Changes
+-------
+
+* The clock step passes the routed base on unless ``ECO_CLOCK_MOVES=1``:
+  the clock stage builds the tree and the ECO repairs timing.
+* The timing step lifts the leaf buffer of every port register later than
+  the window less 15 ps after the mean, at SS and at FF, before its repair,
+  and never to an estimate earlier than the window less 15 ps before the
+  mean.
+* Hold margin 20 ps (was 10), slew and capacitance margin 20% (was 10%).
+
+Trials on run r18's routed base
+-------------------------------
+
+The timing step with these settings, stopped before its route
+(``SXE_ECO_STOP=route``, 4 threads)::
+
+  eco timing before: 719 port registers, 10 more than 47.05 ps from their clock's mean
+  eco timing before: slow setup WNS      2.2 TNS        0.0  hold WNS    36.6 TNS      0.0 ps
+  eco timing before: fast setup WNS    116.1 TNS        0.0  hold WNS    -8.6 TNS    -15.6 ps
+  eco timing: 12 leaf buffers of late port registers lifted at the slow corner
+  eco timing: 0 leaf buffers of late port registers lifted at the fast corner
+  eco: 1536 cells added, 14 resized, 0 removed
+  eco: 2979 nets to route again, 0 resized cells with new pin shapes
+  eco timing before route: slow setup WNS     10.1 TNS        0.0  hold WNS    42.0 TNS      0.0 ps
+  eco timing before route: fast setup WNS    116.1 TNS        0.0  hold WNS    20.0 TNS      0.0 ps
+
+After the lifts no port register lay outside the window at SS or FF (the
+latest +33.9 ps at SS, +33.5 ps at FF, the moved pins' new wires not yet
+counted). A first trial without the early bound had lifted registers at
++33.6 ps to -48.5 ps (``u_hist_in.beat[8]`` and ``[10]`` ended at -58.0 ps),
+which the bound now prevents.
+
+The held-wire route
+-------------------
+
+``ECO_ROUTE=held`` (``flow/eco_hold.py``, ``flow/eco_scratch.tcl``) routes
+the changed nets in a scratch design in which every other net's wires are
+special wiring, and reads the routed nets back with ``read_def
+-floorplan_initialize``, which gives wires to the nets that it names and
+changes nothing else. Read back on run r18's final layout, three nets whose
+wires had been removed came back at their lengths (3.22, 3.99 and
+159.35 um) with their connections unchanged.
+
+On the trial above the scratch design read in seconds (67,047 held nets,
+3,195 to route), but the 0th detailed-route pass took 9 minutes at 19 GB on
+4 threads and ended on 2,238 markers::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+  Short                0    496      7    156      0      9      1      8      1     35
+  eolKeepOut           0    753      0    145      0     34      0      3      0     15
+
+Most lie on M2 and M3, where held wires cross the new cells' pins. The
+trial was stopped in its 1st pass, since a second detailed route beside
+the run r19 flow's would have run out of memory; a first trial had been
+stopped at 19 GB for the same reason. The mode now releases every net
+with a wire on M1 to M3 over a new cell before the scratch route; that has
+not run yet. The ECO therefore keeps routing the whole block.

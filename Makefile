@@ -37,10 +37,11 @@ ECO_CLOCK_LATE ?= 340
 # their wires back; "changed" routes them in the ECO's own database; both
 # fall back to the whole block when their passes leave markers, open nets
 # or DRT-1231. "whole" routes every signal net again, as run r17's ECO did.
-# Release 1.2 uses "whole": in run r18 the passes on changed nets stopped with
-# DRT-1231 on scan enable pins in every pass, and the held-wire route's first
-# trial ended its 0th pass on 2,238 markers around the new cells.
-ECO_ROUTE ?= whole
+# "held" is the default: in run r18 the passes on changed nets stopped with
+# DRT-1231 on scan enable pins in every pass, and in run r19 the route of the
+# whole block took the routed base's passing setup, hold, slew and port
+# window to misses of the same order as the repair's margins.
+ECO_ROUTE ?= held
 # Search-and-repair iterations of the ECO's first detailed route passes;
 # nets named by the markers left after them are released and routed again
 ECO_ROUTE_ITERATIONS ?= 4

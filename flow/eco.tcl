@@ -492,15 +492,17 @@ proc sxe_route_held {step out} {
     set pass_start [clock seconds]
     set stem $out/eco_${step}_held_$pass
     file delete -force $stem.drc $stem.routed.def
-    # Keep-out boxes around the new cells: nets with wires on M1 to M3 over
-    # them are released, since a held wire over a new pin leaves it without
-    # access (the first trial ended its 0th pass on 2,238 markers, 496 of
-    # them shorts on M2)
+    # Keep-out boxes around the new cells, in the first pass: nets with wires
+    # on M1 to M3 over them are released, since a held wire over a new pin
+    # leaves it without access (the first trial ended its 0th pass on 2,238
+    # markers, 496 of them shorts on M2)
     set handle [open $stem.keepout w]
-    foreach inst [$block getInsts] {
-      if {![dict exists $::cells_before [$inst getName]]} {
-        set box [$inst getBBox]
-        puts $handle "[expr {[$box xMin] - 50}] [expr {[$box yMin] - 50}] [expr {[$box xMax] + 50}] [expr {[$box yMax] + 50}]"
+    if {$pass == 1} {
+      foreach inst [$block getInsts] {
+        if {![dict exists $::cells_before [$inst getName]]} {
+          set box [$inst getBBox]
+          puts $handle "[expr {[$box xMin] - 50}] [expr {[$box yMin] - 50}] [expr {[$box xMax] + 50}] [expr {[$box yMax] + 50}]"
+        }
       }
     }
     close $handle
@@ -523,7 +525,8 @@ proc sxe_route_held {step out} {
     set ::env(SXE_SCRATCH_ROUTED) $stem.routed.def
     set ::env(SXE_SCRATCH_DRC) $stem.drc
     # The first two passes stop after ten iterations, since a marker against
-    # a held wire stays through every iteration; the last runs to the end
+    # a held wire stays through every iteration (run r19's first pass ended
+    # on 94 markers after 102 and 94); the last runs to the end
     set ::env(SXE_SCRATCH_ITERATIONS) [expr {$pass < 3 ? 10 : 0}]
     set status [catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
       $::env(SXE_FLOW_DIR)/eco_scratch.tcl > $stem.log 2>@1} message]
@@ -535,10 +538,12 @@ proc sxe_route_held {step out} {
       utl::warn FLW 996 "eco: the scratch route of pass $pass did not finish, see $stem.log"
       return 0
     }
+    # Take the pass's wires, then release the nets that its markers name,
+    # held ones too, so that the next pass routes only those
+    exec python3 $::env(SXE_FLOW_DIR)/eco_hold.py splice $stem.routed.def $stem.splice.def >@ stdout
+    read_def -floorplan_initialize $stem.splice.def
     set names [sxe_scratch_markers $stem.drc]
     if {![llength $names]} {
-      exec python3 $::env(SXE_FLOW_DIR)/eco_hold.py splice $stem.routed.def $stem.splice.def >@ stdout
-      read_def -floorplan_initialize $stem.splice.def
       set open {}
       dict for {name net} $changed {
         if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -552,17 +557,17 @@ proc sxe_route_held {step out} {
       utl::info FLW 996 "eco: held-wire route pass $pass clean, [dict size $changed] nets routed"
       return 1
     }
-    set released 0
+    set released {}
     foreach name $names {
       set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed $name]} {
+      if {$net ne "NULL" && ![$net isSpecial]} {
         dict set changed $name $net
         sxe_unroute [list $net]
-        incr released
+        lappend released $name
       }
     }
-    utl::warn FLW 996 "eco: held-wire route pass $pass left markers on [llength $names] nets, $released released: [lrange $names 0 19]"
-    if {!$released} {
+    utl::warn FLW 996 "eco: held-wire route pass $pass left markers on [llength $names] nets, [llength $released] released: [lrange $released 0 19]"
+    if {![llength $released]} {
       return 0
     }
   }

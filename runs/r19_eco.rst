@@ -88,3 +88,34 @@ the run r19 flow's would have run out of memory; a first trial had been
 stopped at 19 GB for the same reason. The mode now releases every net
 with a wire on M1 to M3 over a new cell before the scratch route; that has
 not run yet. The ECO therefore keeps routing the whole block.
+
+In the run r19 flow, routing the whole block
+--------------------------------------------
+
+Run r19's routed base (clock nets on M5 to M7, run r19's clock-stage
+record) was built from an empty build folder; the ECO ran at commit
+bc290cd with ``ECO_ROUTE=whole`` and ``ECO_LATE_LIFT=340`` (8 threads)::
+
+  eco timing before: clk insertion min 219.2 mean 298.1 max 355.1 ps over 8140 registers
+  eco timing before: 719 port registers, 0 more than 47.05 ps from their clock's mean
+  eco timing before: slow setup WNS      2.2 TNS        0.0  hold WNS    33.8 TNS      0.0 ps
+  eco timing before: fast setup WNS    116.6 TNS        0.0  hold WNS     0.3 TNS      0.0 ps
+  eco timing: 5 leaf buffers of late port registers lifted at the slow corner
+  eco timing: 13 leaf buffers of registers after 340 ps lifted
+  eco timing lifted: clk insertion min 219.2 mean 297.6 max 338.9 ps over 8140 registers
+  eco: 1331 cells added, 4 resized, 0 removed
+  eco: 2609 nets to route again, 0 resized cells with new pin shapes
+  eco: detailed route of the whole block took 2632 s          (peak 29.0 GB)
+  eco timing after: slow setup WNS     -5.4 TNS       -9.2  hold WNS    23.0 TNS      0.0 ps
+  eco timing after: fast setup WNS    117.6 TNS        0.0  hold WNS   -11.8 TNS    -20.4 ps
+  eco timing after: 102 slew and 0 capacitance violations
+  eco timing after: clk insertion min 212.2 mean 295.5 max 350.0 ps over 8140 registers
+  eco timing after: 719 port registers, 7 more than 47.05 ps from their clock's mean
+
+The routed base passed setup, hold and the port window; after the ECO's
+repairs with 20 ps and 20% of margin and a route of every signal net,
+setup, hold, slew and the window all missed again, by amounts of the same
+order as the margins. A route of the whole block moves every wire, the
+clock's too, and no margin that the repair can afford covers it. The run
+was stopped before its views and sign-off. The ECO must route only what it
+changes.

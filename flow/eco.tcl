@@ -485,9 +485,25 @@ proc sxe_scratch_markers {report} {
   close $handle
   return [lsort -unique $names]
 }
+# Marker boxes of a detailed-route report, in database units, grown by
+# grow units on each side
+proc sxe_scratch_marker_boxes {report grow} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  set handle [open $report]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list [expr {round($x1 * $dbu) - $grow}] [expr {round($y1 * $dbu) - $grow}] \
+        [expr {round($x2 * $dbu) + $grow}] [expr {round($y2 * $dbu) + $grow}]]
+    }
+  }
+  close $handle
+  return $boxes
+}
 proc sxe_route_held {step out} {
   global changed
   set block [ord::get_db_block]
+  set marker_boxes {}
   for {set pass 1} {$pass <= 3} {incr pass} {
     set pass_start [clock seconds]
     set stem $out/eco_${step}_held_$pass
@@ -496,6 +512,10 @@ proc sxe_route_held {step out} {
     # on M1 to M3 over them are released, since a held wire over a new pin
     # leaves it without access (the first trial ended its 0th pass on 2,238
     # markers, 496 of them shorts on M2)
+    # In later passes the boxes are the previous pass's markers grown by
+    # 1 um, on every layer: releasing only the nets that a marker names left
+    # them among held neighbours, and run r19's second pass ended its tenth
+    # iteration on 258 markers where the first had left 76.
     set handle [open $stem.keepout w]
     if {$pass == 1} {
       foreach inst [$block getInsts] {
@@ -504,6 +524,9 @@ proc sxe_route_held {step out} {
           puts $handle "[expr {[$box xMin] - 50}] [expr {[$box yMin] - 50}] [expr {[$box xMax] + 50}] [expr {[$box yMax] + 50}]"
         }
       }
+    }
+    foreach box $marker_boxes {
+      puts $handle "$box all"
     }
     close $handle
     write_def $stem.patch.def
@@ -520,7 +543,7 @@ proc sxe_route_held {step out} {
       dict set changed $name $net
       sxe_unroute [list $net]
     }
-    utl::info FLW 996 "eco: held-wire route pass $pass, [llength $released_names] nets released around new cells"
+    utl::info FLW 996 "eco: held-wire route pass $pass, [llength $released_names] nets released around new cells and markers"
     set ::env(SXE_SCRATCH_DEF) $stem.scratch.def
     set ::env(SXE_SCRATCH_ROUTED) $stem.routed.def
     set ::env(SXE_SCRATCH_DRC) $stem.drc
@@ -543,6 +566,7 @@ proc sxe_route_held {step out} {
     exec python3 $::env(SXE_FLOW_DIR)/eco_hold.py splice $stem.routed.def $stem.splice.def >@ stdout
     read_def -floorplan_initialize $stem.splice.def
     set names [sxe_scratch_markers $stem.drc]
+    set marker_boxes [sxe_scratch_marker_boxes $stem.drc 1000]
     if {![llength $names]} {
       set open {}
       dict for {name net} $changed {
@@ -567,7 +591,7 @@ proc sxe_route_held {step out} {
       }
     }
     utl::warn FLW 996 "eco: held-wire route pass $pass left markers on [llength $names] nets, [llength $released] released: [lrange $released 0 19]"
-    if {![llength $released]} {
+    if {![llength $released] && ![llength $marker_boxes]} {
       return 0
     }
   }

@@ -8,10 +8,12 @@ hold IN.def OUT.def TECH.lef [KEEPOUT RELEASED]
     and keeps clear of every other wire. Regular wires end half their width
     past each point unless the DEF gives an extension, and their patches
     (RECT) are relative to the point; special wiring takes both as written.
-    KEEPOUT lists boxes (x1 y1 x2 y2 in DEF units, one a line) around the
-    ECO's new cells: a net with a shape on M1 to M3 that touches one is not
-    held but left without wires in OUT.def, and its name goes to RELEASED,
-    since a held wire over a new cell's pin leaves the pin without access.
+    KEEPOUT lists boxes (x1 y1 x2 y2 in DEF units, one a line, and "all"
+    after a box that holds on every layer): a net with a shape on M1 to M3
+    (or any layer) that touches one is not held but left without wires in
+    OUT.def, and its name goes to RELEASED. The ECO puts boxes around its
+    new cells, since a held wire over a new cell's pin leaves the pin
+    without access, and around the markers of a previous pass.
 
 splice IN.def OUT.def
     Writes OUT.def, the header and NETS section of IN.def (the routed scratch
@@ -83,10 +85,10 @@ def statements(lines):
 LOW_LAYERS = ("M1", "M2", "M3")
 
 
-def touches(box, keepout):
+def touches(box, keepout, layer):
     x1, y1, x2, y2 = box
     for k in keepout:
-        if x1 <= k[2] and k[0] <= x2 and y1 <= k[3] and k[1] <= y2:
+        if (k[4] or layer in LOW_LAYERS) and x1 <= k[2] and k[0] <= x2 and y1 <= k[3] and k[1] <= y2:
             return True
     return False
 
@@ -159,8 +161,7 @@ def convert(tokens, widths, units, keepout=()):
                 dx1, dy1, dx2, dy2 = (int(value) for value in path[position + 2:position + 6])
                 x, y = int(points[-1][0]), int(points[-1][1])
                 rects.append("+ RECT %s ( %d %d ) ( %d %d )" % (layer, x + dx1, y + dy1, x + dx2, y + dy2))
-                if layer in LOW_LAYERS:
-                    boxes.append((x + dx1, y + dy1, x + dx2, y + dy2))
+                boxes.append(((x + dx1, y + dy1, x + dx2, y + dy2), layer))
                 position += 7
             elif token in ("MASK", "VIRTUAL", "STYLE", "TAPERRULE"):
                 fail("net %s: %s is not handled" % (name, token))
@@ -171,19 +172,17 @@ def convert(tokens, widths, units, keepout=()):
                     fail("net %s: via %s without a point" % (name, token))
                 x, y, _ = points[-1]
                 shapes.append("%s %d ( %s %s ) %s" % (layer, width, x, y, token))
-                if layer in LOW_LAYERS:
-                    boxes.append((int(x) - width, int(y) - width, int(x) + width, int(y) + width))
+                boxes.append(((int(x) - width, int(y) - width, int(x) + width, int(y) + width), layer))
                 position += 1
         for first, second in zip(points, points[1:]):
             shapes.append("%s %d ( %s %s %s ) ( %s %s %s )" % (layer, width, *first, *second))
-            if layer in LOW_LAYERS:
-                xs = (int(first[0]), int(second[0]))
-                ys = (int(first[1]), int(second[1]))
-                reach = max(int(first[2]), int(second[2]), width // 2)
-                boxes.append((min(xs) - reach, min(ys) - reach, max(xs) + reach, max(ys) + reach))
+            xs = (int(first[0]), int(second[0]))
+            ys = (int(first[1]), int(second[1]))
+            reach = max(int(first[2]), int(second[2]), width // 2)
+            boxes.append(((min(xs) - reach, min(ys) - reach, max(xs) + reach, max(ys) + reach), layer))
     if not shapes and not rects:
         return None
-    if keepout and any(touches(box, keepout) for box in boxes):
+    if keepout and any(touches(box, keepout, layer) for box, layer in boxes):
         return ("release", name, unrouted(tokens))
     text = ["    - %s %s + USE %s" % (name, " ".join(connections), use)]
     for number, shape in enumerate(shapes):
@@ -215,8 +214,11 @@ def hold(source, target, tech_lef, keepout_file=None, released_file=None):
     if keepout_file:
         with open(keepout_file) as handle:
             for line in handle:
-                if line.strip():
-                    keepout.append(tuple(int(value) for value in line.split()))
+                words = line.split()
+                if words:
+                    if len(words) not in (4, 5) or (len(words) == 5 and words[4] != "all"):
+                        fail("keep-out line '%s'" % line.strip())
+                    keepout.append(tuple(int(value) for value in words[:4]) + (len(words) == 5,))
     with open(source) as handle:
         lines = handle.read().split("\n")
     units = None

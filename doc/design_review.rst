@@ -204,7 +204,9 @@ are named by their ``+test`` argument.
        repair of the clock stage, on global-route parasitics.
      - run r18's clock-stage record: the moves run there, but on the tree
        with spare cells they did not close the cap (393.7 ps on a fresh
-       global route, 400.0 ps extracted); still open
+       global route, 400.0 ps extracted); run r19's clock-stage record:
+       with clock nets on M5 to M7 the stage ended at 369.1 ps and the
+       routed base read 355.1 ps extracted; still open
    * - 24
      - A [frozen] placement cannot be kept while the ECO resizes cells,
        since a wider cell that detailed placement moves keeps its name.
@@ -217,15 +219,20 @@ are named by their ``+test`` argument.
      - A detailed route on the routed database moves untouched nets and
        can stop with DRT-1231 on nets that the ECO did not touch.
      - serious
-     - With ``ECO_ROUTE=changed`` only changed nets keep guides, and a stop
-       with DRT-1231 or markers left by a pass are scripted steps: the
-       named nets lose their wires, get guides again from a fresh global
-       route and the route runs again; after the last pass the whole block
-       is routed again. Release 1.2 routes the whole block
-       (``ECO_ROUTE=whole``), because DRT-1231 came back in every pass.
-     - run r18's ECO record: DRT-1231 on an untouched scan enable pin in
-       the first and second pass, handled by the script but not cured;
-       still open
+     - ``ECO_ROUTE=held`` (the default from run r19): every net that keeps
+       its wires becomes special wiring in a scratch design, which routes
+       only the changed nets and the nets near new cells; their wires come
+       back by ``read_def -floorplan_initialize``, and nets near a pass's
+       markers are released to the next pass. Markers left after the last
+       pass, or a scratch route that stops (DRT-1231 among the causes),
+       send the ECO to a route of the whole block. Release 1.2 (run r18)
+       routed the whole block, because with ``ECO_ROUTE=changed``
+       DRT-1231 came back in every pass.
+     - run r18's ECO record (DRT-1231 on an untouched scan enable pin in
+       every pass of the changed-nets route); run r19's ECO record (the
+       held-wire route's first pass ended on 76 markers, no DRT-1231; a
+       whole-block route took setup, hold, slew and the port window to
+       misses); still open
    * - 26
      - A spare cluster pitch taken from the full period is too wide for an
        enable fix, which has well under a period.

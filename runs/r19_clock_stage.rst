@@ -78,8 +78,12 @@ global router had to give up spacing rules there.
 In the run r19 flow
 -------------------
 
-The clock stage of run r19 (from an empty build folder at commit 80104be
-up to the final stage) on a fresh global route after each step::
+Run r19 started from an empty build folder at commit 0bcaf89. Its clock
+stage stopped at once (the flow clears ``MAX_ROUTING_LAYER`` before that
+stage), and the stages from the clock stage on ran at commit 80104be, whose
+only change is the clock stage's own copy of the clock layers
+(``SXE_CLOCK_ROUTE_LAYERS``); 8 threads. The clock stage, on a fresh global
+route after each step::
 
   cts before moves: clk insertion min 225.8 mean 316.3 max 404.3 ps over 8140 registers
   cts before moves: 719 port registers, 2 more than 47.05 ps from their clock's mean
@@ -91,3 +95,24 @@ up to the final stage) on a fresh global route after each step::
 
 Against run r18's stage (393.3, 387.2 and 393.7 ps at the same points), the
 lifts now gain 35 ps and the repair keeps it.
+
+At the global-route stage and on the routed base, extracted (the ECO's
+first report, ``eco_timing.log``)::
+
+  global route: clk insertion min 233.7 mean 315.9 max 366.5 ps over 8140 registers
+  global route: 719 port registers, 0 more than 47.05 ps from their clock's mean
+  eco timing before: clk insertion min 219.2 mean 298.1 max 355.1 ps over 8140 registers
+  eco timing before: 719 port registers, 0 more than 47.05 ps from their clock's mean
+  eco timing before: slow setup WNS      2.2 TNS        0.0  hold WNS    33.8 TNS      0.0 ps
+  eco timing before: fast setup WNS    116.6 TNS        0.0  hold WNS     0.3 TNS      0.0 ps
+
+The latest port register stood at +45.6 ps at SS and +38.0 ps at FF, inside
+the 47.05 ps window. The base's detailed route took 45 minutes (peak
+26.6 GB) and ended clean; global routing took about four minutes. The
+latest register, 355.1 ps, still misses the 350 ps cap by 5.1 ps, against
+400.0 ps on run r18's base; the ECO's lifts are run r19's ECO record.
+
+.. figure:: r19_base_route.png
+
+   Run r19's routed base (``6_final.def`` of the base variant), cells only,
+   each spare cluster framed; written by ``make final-picture``.

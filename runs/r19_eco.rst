@@ -119,3 +119,24 @@ order as the margins. A route of the whole block moves every wire, the
 clock's too, and no margin that the repair can afford covers it. The run
 was stopped before its views and sign-off. The ECO must route only what it
 changes.
+
+In the run r19 flow, routing only the changed nets
+--------------------------------------------------
+
+The same ECO with ``ECO_ROUTE=held`` (commit 177afe4) made the same repairs
+(1,331 cells added, 4 resized, 2,609 changed nets) and then::
+
+  eco_hold: 62349 nets held as special wiring, 7485 left to route, 4683 of them released around new cells
+  eco: held-wire route pass 1 took 1919 s
+  eco: held-wire route pass 1 left markers on 63 nets, 55 released: _001702_ _001849_ _004993_ ...
+  eco_hold: 69612 nets held as special wiring, 222 left to route, 0 of them released around new cells
+
+The first pass's scratch route (8 threads, ten iterations, peak 23 GB)
+went 16,210, 3,539, 2,219, 834, 465, 239, 187, 126, 102 and 94 markers; its
+report listed 76, many of them in the field unit's copy-gate area around
+(175, 128) um, between lifted clock nets, scan enables and data nets. The
+second pass routed the 55 released nets among held neighbours and went
+1,409, 901, 648, 475, 346, 282 and 258 markers; it was stopped there. Later
+passes now release every net that has a shape within 1 um of a marker of
+the previous pass, on any layer (1,604 nets on this database), besides the
+nets that the markers name.

@@ -16,8 +16,17 @@ hold and data-net slew are open (below). It makes the layout ready for a metal-o
 87 clusters of spare cells on a 20 um grid over every area that holds
 logic, clock moves in the clock stage, a timing ECO that keeps every cell of
 the routed base in place, and an abstract whose M8 and M9 obstructions
-leave the supply pins open. Release 1.1 (run r17) stays the signed-off
-release.
+leave the supply pins open. Its figures were judged at commit ce6842c,
+whose stages ran in one build folder across several commits
+(`runs/r18_release.rst`).
+Release 1.1 (run r17) stays the signed-off release.
+
+The flow at the head of the repository is that of run r19, which is not a
+release: clock nets route on M5 to M7, which took the routed base's latest
+`clk` register from 400.0 to 355.1 ps with every port register inside its
+window (`runs/r19_clock_stage.rst`), and the ECO routes only the nets that
+it changes, around the others' wires held as special wiring
+(`ECO_ROUTE=held`, `runs/r19_eco.rst`). Run r19 has not reached sign-off.
 
 Release 1.1 (run r17) rebuilds from commit 8a68343: one `make signoff` from
 an empty build folder at that commit, on 8 threads, reproduced it in 192
@@ -37,27 +46,37 @@ minutes (`SIGNOFF PASS sxe: 30 passed`, the record group within 2% of its
 
 ## Open items
 
+Release 1.2 (run r18, commit ce6842c):
+
 - `clk` insertion at SS: 375.9 ps on run r18's ECO layout (400.0 ps on its
-  routed base), against 350 ps. The clock stage's moves, judged on global-route
-  parasitics, missed in every form tried, and the ECO's clock step, which
-  closed run r16's tree (394.4 to 342.1 ps), gained 3 ps here: the late
-  branches are capture lanes without padding (`runs/r18_clock_stage.rst`,
+  routed base), against 350 ps (`runs/r18_clock_stage.rst`,
   `runs/r18_eco.rst`).
 - The port registers' clock window (signoff `clocks`): 3 port registers
   outside 47.05 ps at SS (+51.0 ps), 7 at TT and FF (+59.0 ps at FF).
 - Hold at FF (-28.9 ps, 25 endpoints) and TT (-8.6 ps), and slew at SS (21
   pins over 320 ps, worst 349.2 ps) and FF (18): the timing ECO repaired on
   the routed base's wires and then routed every net again, which moved the
-  clock and the data wires. A second timing round has not been run.
-- The ECO routes the whole block again. Routing only the changed nets
-  (`ECO_ROUTE=changed`) failed in three attempts: markers that no pass
-  fixed against wires without guides, open nets after a release, and
-  DRT-1231 on an untouched scan enable pin in every pass.
-- One `make signoff` from an empty build folder at the release commit has
-  not been run: the committed views must come from a finished run first,
-  and run r18's stages ran in one build folder across several commits
-  (`runs/r18_release.rst`).
+  clock and the data wires.
 
+Run r19 (the flow at the head), not signed off:
+
+- The late branches of run r18's tree were lane gates in one channel fed by
+  a leaf buffer in the next, 60 ps of wire on M4. With clock nets on M5 to
+  M7 the routed base read 355.1 ps at its latest register, extracted, with
+  setup +2.2 ps at SS, hold +0.3 ps at FF and every port register inside
+  its window. Feed buffers at the far gates gained 3 ps.
+- The ECO with a route of the whole block (1,331 cells added) took that base
+  to setup -5.4 ps, hold -11.8 ps at FF, 102 slew misses and 7 port
+  registers outside their window, with 20 ps and 20% of repair margin: a
+  whole-block route moves every wire, the clock's too.
+- The ECO's route of only the changed nets (`ECO_ROUTE=held`, now the
+  default): its first pass routes 7,485 nets (2,609 changed, 4,683 near new
+  cells) around 62,349 held nets and ended on 76 markers in 33 minutes; a
+  second pass that released only the nets that those markers named ended
+  on 258. The second pass now releases every net within 1 um of a marker;
+  that run had not finished when this was written (`runs/r19_eco.rst`).
+- `clk` insertion after the ECO and the single `make signoff` from an empty
+  build folder at a release commit have not been measured on run r19.
 
 ## RTL freeze and outline
 
@@ -113,12 +132,12 @@ Verilog, and Python 3 with NumPy and pytest.
 | `make function` | `signoff run signoff/sxe.toml --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan, power grid and placement under `build/flow` |
 | `make final` | on through the clock tree, routing and GDS |
-| `make eco` | the ECO on the routed database in two steps: clock (moves clock pins only if the routed layout misses the insertion cap or the port window, else passes the base on) and timing (slew, setup and hold); each routes again only the nets that it changes; then fill, final report and GDS again as variant `eco` |
+| `make eco` | the ECO on the routed database in two steps: clock (passes the base on; with `ECO_CLOCK_MOVES=1` it moves clock pins where the routed layout misses the insertion cap or the port window) and timing (lifts late port and `clk` registers, repairs slew, setup and hold); `ECO_ROUTE=held` (the default) routes only the changed nets around the others' wires, `whole` every signal net; then fill, final report and GDS again as variant `eco` |
 | `make padding-report` | the padding chains above each clock gate of a database after the clock tree (`PADDING_DB`) |
 | `make clock-trial`, `route-trial` | a scratch clock tree on the placed database, or a scratch global route on the tree's, judged in minutes |
 | `make views`, `views-commit` | the hand-off views of the final layout and their check, and the refresh of the committed abstract and models |
 | `make picture`, `final-picture` | the placed or final layout's cells as a PNG, each spare cluster framed |
-| `make signoff` | builds from the sources through GDS and the ECO, the views, the whole `signoff` run on the ECO's layout and the project's own checks (about three and a half hours on 8 threads from an empty build folder, outside CI; each of the ECO's whole-block routes takes about 45 minutes and 28 GB); `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | builds from the sources through GDS and the ECO, the views, the whole `signoff` run on the ECO's layout and the project's own checks (about three and a half hours on 8 threads from an empty build folder, outside CI; the base's detailed route takes about 45 minutes and 27 GB, the ECO's first held-wire pass about 33 minutes and 23 GB); `SIGNOFF_FLAGS=--record` records the figures |
 | `make scan-check`, `cell-check`, `power-check`, `clock-report`, `floorplan-check`, `x-check` | the project's own measurements of what `signoff` does not judge: chains and the shift simulation, SLVT and gated shares with spare cells counted apart, power ratios, clock insertion and skew, utilization and spare clusters, and the four-state reset run |
 | `make cases` | regenerate `tests/cases` from the reference model |
 

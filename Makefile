@@ -10,12 +10,14 @@ FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/sxe/base
 # The timing ECO writes its own variant, from which the final stages run again
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/sxe/eco
 ECO_LOGS     = $(FLOW_WORK)/logs/asap7/sxe/eco
-# Margins of the ECO's timing repair, in ps. The ECO routes the whole block
-# again, which moved clock arrivals by up to 24 ps in run r18 and left hold
-# at -28.9 ps at FF after a repair with 10 ps of margin; the hold paths that
-# missed were scan paths (a flop's output straight into the next scan input),
-# whose buffers cost no setup.
-ECO_HOLD_MARGIN ?= 20
+# Margins of the ECO's timing repair, in ps. A route of the whole block moved
+# clock arrivals by up to 24 ps in run r18 (hold -28.9 ps at FF after a
+# repair with 10 ps of margin), and 20 ps did not cover it in run r19 (hold
+# -11.8 ps); with 20 ps the repair added 1,197 hold buffers, most of them in
+# the field unit's dense copy-gate area, where the held-wire route then took
+# three passes. The held-wire route moves only the changed nets' wires and
+# the clock keeps its wires, so the margin only covers those new wires.
+ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 10
 # The ECO's timing step lifts the leaf buffer of each port register later
 # than the window less this many ps after its clock's mean, at SS and at FF
@@ -46,9 +48,9 @@ ECO_ROUTE ?= held
 # nets named by the markers left after them are released and routed again
 ECO_ROUTE_ITERATIONS ?= 4
 # Slew and capacitance margin of the ECO's design repair, in percent of the
-# limits. It is judged on the base's wires, and in run r18 the new route left
-# 21 pins over the limit after a repair with 10%.
-ECO_SLEW_MARGIN ?= 20
+# limits. It is judged on the base's wires; in run r18 a route of the whole
+# block left 21 pins over the limit after a repair with 10%.
+ECO_SLEW_MARGIN ?= 10
 # The buffer that the ECO puts behind a scan flop whose net misses the slew
 # limit
 ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_L

@@ -98,4 +98,7 @@ GDS and the two-step ECO, and builds the views. It then runs the whole
 ``signoff`` on the ECO's layout and the project's checks (clock report,
 four-state reset run, scan, cell shares, power ratios and floorplan). Every
 step runs, and the target ends with ``make signoff: PASS`` only when all of
-them pass. Release 1.1 rebuilds from commit 8a68343.
+them pass. Release 1.1 rebuilds from commit 8a68343. At the head of the
+repository ``make signoff`` builds run r19's flow (clock nets on M5 to M7,
+an ECO that routes only the nets that it changes), whose layout differs from
+release 1.2's and has not reached sign-off (the README's open items).

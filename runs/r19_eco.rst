@@ -140,3 +140,21 @@ second pass routed the 55 released nets among held neighbours and went
 passes now release every net that has a shape within 1 um of a marker of
 the previous pass, on any layer (1,604 nets on this database), besides the
 nets that the markers name.
+
+The run again at commit bda2938, whose later passes release every net
+within 1 um of a marker (8 threads)::
+
+  eco_hold: 62349 nets held as special wiring, 7485 left to route, 4683 of them released around new cells
+  eco: held-wire route pass 1 took 1986 s
+  eco: held-wire route pass 1 left markers on 63 nets, 55 released: _001702_ _001849_ ...
+  eco_hold: 68008 nets held as special wiring, 1826 left to route, 1604 of them released around new cells
+  eco: held-wire route pass 2 took 1832 s
+  eco: held-wire route pass 2 left markers on 85 nets, 69 released: _001507_ _001555_ ...
+  eco_hold: 68586 nets held as special wiring, 1248 left to route, 1012 of them released around new cells
+
+(The released counts of the second and third passes include the nets near
+the markers.) The first pass repeated its earlier figures exactly. The
+second went 9,008, 3,160, 2,607, 899, 605, 546, 507, 379, 276, 206 and 109
+markers in ten iterations (28 minutes, peak 16.9 GB), still falling when
+its iteration limit ended it; its report listed 109. The third pass runs
+to the router's end.

@@ -156,5 +156,15 @@ within 1 um of a marker (8 threads)::
 the markers.) The first pass repeated its earlier figures exactly. The
 second went 9,008, 3,160, 2,607, 899, 605, 546, 507, 379, 276, 206 and 109
 markers in ten iterations (28 minutes, peak 16.9 GB), still falling when
-its iteration limit ended it; its report listed 109. The third pass runs
-to the router's end.
+its iteration limit ended it; its report listed 109. The third pass,
+without an iteration limit, went 7,376, 3,950, 3,497, 2,457, 2,093 and
+1,973 markers in its first six iterations (about 18 minutes) and was
+stopped there.
+
+The repair had added 1,197 hold buffers for 1,096 endpoints with the 20 ps
+margin, most of the markers lay in the field unit's dense copy-gate area,
+and that margin was chosen to cover a route of the whole block, which the
+held-wire route does not make: it moves only the changed nets' wires and
+leaves the clock's in place. The margins are back to 10 ps of hold and 10%
+of slew (commit c22452e), and the ECO ran again on the same base.
+

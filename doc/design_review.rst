@@ -229,10 +229,12 @@ are named by their ``+test`` argument.
        routed the whole block, because with ``ECO_ROUTE=changed``
        DRT-1231 came back in every pass.
      - run r18's ECO record (DRT-1231 on an untouched scan enable pin in
-       every pass of the changed-nets route); run r19's ECO record (the
-       held-wire route's first pass ended on 76 markers, no DRT-1231; a
+       every pass of the changed-nets route); run r19's ECO record (a
        whole-block route took setup, hold, slew and the port window to
-       misses); still open
+       misses; the held-wire route gave 1,018 of 69,834 nets new wires in
+       two passes with no marker left and no DRT-1231, and moved no other
+       wire); the signoff ``frozen`` count of rerouted nets has not run
+       on it yet
    * - 26
      - A spare cluster pitch taken from the full period is too wide for an
        enable fix, which has well under a period.

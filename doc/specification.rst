@@ -696,28 +696,33 @@ registers up their own branch, as the clock stage does, on the final
 stage's extracted parasitics. The timing step first lifts the leaf buffer
 of every port register later than its window less 15 ps after the mean, at
 SS and at FF, never to an estimate earlier than the window less 15 ps
-before it. It then repairs slew and capacitance with a 20% margin, setup by
+before it. It then repairs slew and capacitance, setup by
 threshold swaps, pin swaps, cloned gates and buffers, and hold by buffers
-with a 20 ps margin at FF, all on the base's extracted wires. A resize to
+with a 10 ps margin, all on the base's extracted wires (the slew margin is
+10% too). With ``ECO_LATE_LIFT`` (340 ps) it also lifts the leaf buffer of
+each ``clk`` register later than that at SS. A resize to
 another width is undone, and every cell of the routed base is locked while
 the new cells are legalized, so the base keeps its placement and its clock
 tree's cells. The ``[frozen]`` table of ``signoff/sxe.toml`` holds the ECO
 to this against the routed base.
 
-The ECO then routes every signal net again (``ECO_ROUTE=whole``), which
-moves wires of nets that it did not change, the clock's among them; the
-margins above leave room for that. Two modes that route only the changed
-nets are built but not yet proven. ``ECO_ROUTE=changed`` removes the
-changed nets' wires in the ECO's own database and releases to the router
-the nets named by the markers of its first passes or by a stop with
-DRT-1231; in run r18 its passes ended on markers against wires without
-guides and on DRT-1231 at an untouched scan enable pin. ``ECO_ROUTE=held``
-writes the design to a scratch session in which every other net's wires
-are special wiring, routes the changed nets there, and reads their wires
-back with ``read_def -floorplan_initialize``; its first trial ended its
-first detailed-route pass on 2,238 markers where held wires crossed new
-cells' pins (run r19's ECO record). Both fall back to the whole-block route
-when their passes leave markers or open nets.
+The ECO then routes only the nets that it changes (``ECO_ROUTE=held``).
+Every other net's wires become special wiring in a scratch design
+(``flow/eco_hold.py``), which the global and detailed routers take as
+fixed shapes; nets with a wire on M1 to M3 over a new cell are released
+with the changed nets, since a held wire over a new pin leaves it without
+access. The scratch session routes them (ten iterations in the first two
+passes), and ``read_def -floorplan_initialize`` gives them their new wires
+in the ECO's database and changes nothing else. Each later pass keeps the
+earlier wires and releases the nets that the previous pass's markers name
+and every net within 1 um of a marker; markers after the third pass, or a
+scratch route that stops, send the ECO to a route of the whole block
+(``ECO_ROUTE=whole``), which moves every wire, the clock's too: on run
+r19's base it took setup, hold, slew and the port window from passing to
+misses of the size of the repair's margins. ``ECO_ROUTE=changed`` routes
+the changed nets in the ECO's own database; in run r18 its passes ended on
+markers against wires without guides and on DRT-1231 at an untouched scan
+enable pin.
 
 Verification
 ------------

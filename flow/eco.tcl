@@ -36,6 +36,10 @@ source $::env(SXE_FLOW_DIR)/port_clock.tcl
 # from instances (the clock and route stages already rename their own)
 source $::env(SXE_FLOW_DIR)/final_prepare.tcl
 
+# A round on an ECO's own result starts from a layout with filler cells,
+# which leave no site for a new cell; the timing step places fill again
+remove_fillers
+
 set block [ord::get_db_block]
 set started [clock seconds]
 

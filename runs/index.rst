@@ -171,10 +171,10 @@ the SRAM views are estimates, because those views are typical only.
      - 9,646
      - 60,171 synthesized, 67,968 final and 1,305 spare
    * - `r19 <r19_clock_stage.rst>`_ (clock nets on M5 to M7; `ECO <r19_eco.rst>`_ with the held-wire route)
-     - routed base from an empty build folder, extracted; ECO unfinished, no sign-off run
-     - 2.2
-     - 0
-     - 0.3
+     - routed base from an empty build folder, extracted, then the held-wire ECO (flow's own extraction); no sign-off run
+     - 2.2 (base), -6.2 (ECO)
+     - 0, -12.0
+     - 0.3, -14.6
      - 0
      - 0 (base)
      - not measured

@@ -168,3 +168,49 @@ held-wire route does not make: it moves only the changed nets' wires and
 leaves the clock's in place. The margins are back to 10 ps of hold and 10%
 of slew (commit c22452e), and the ECO ran again on the same base.
 
+
+With 10 ps of hold margin and 10% of slew margin (commit c22452e, 8
+threads)::
+
+  eco timing: 5 leaf buffers of late port registers lifted at the slow corner
+  eco timing: 13 leaf buffers of registers after 340 ps lifted
+  eco timing lifted: clk insertion min 219.2 mean 297.6 max 338.9 ps over 8140 registers
+  Found 45 endpoints with hold violations.
+  Inserted 62 hold buffers.
+  eco: 126 cells added, 4 resized, 0 removed
+  eco: 256 nets to route again, 0 resized cells with new pin shapes
+  eco_hold: 67492 nets held as special wiring, 1137 left to route, 708 of them released around new cells
+  eco: held-wire route pass 1 took 837 s                      (peak 16.5 GB)
+  eco: held-wire route pass 1 left markers on 2 nets, 2 released: _053627_ net11466
+  eco_hold: 68399 nets held as special wiring, 230 left to route, 61 of them released around new cells
+  eco: held-wire route pass 2 took 179 s                      (peak 4.7 GB)
+  eco: held-wire route pass 2 clean, 1018 nets routed
+  eco: 1018 nets routed again in 1233 s
+  eco timing after: slow setup WNS     -6.2 TNS      -12.0  hold WNS    15.2 TNS      0.0 ps
+  eco timing after: fast setup WNS    116.5 TNS        0.0  hold WNS   -14.6 TNS    -14.6 ps
+  eco timing after: 0 slew and 0 capacitance violations
+  eco timing after: clk insertion min 219.0 mean 298.1 max 345.9 ps over 8140 registers
+  eco timing after: 719 port registers, 0 more than 47.05 ps from their clock's mean
+
+The first pass went 2,926, 350, 183, 17, 12, 12, 7, 7, 7 and 7 markers; the
+second 349, 46, 29 and 0. 1,018 of 69,834 nets have new wires, and no
+other wire moved. On the ECO's own extraction ``clk`` insertion is
+345.9 ps, under the 350 ps cap, every port register lies inside its window
+(+30.4 ps at SS) and no pin misses the slew limit. Two misses are left:
+
+* setup at SS, -6.2 ps, ``u_lanes.u_arbiter.stall`` to
+  ``process_done`` (the routed base's worst path, +2.2 ps there): launch
+  clock 303.3 ps, capture 234.6 ps, the stall net's fan-out tree of 80 and
+  37 loads;
+* hold at FF, -14.6 ps, one scan path from
+  ``u_lanes.g_strip[1].g_bank[1].u_capture.g_lane[0].second[2]`` to the
+  scan input of ``g_bank[2]...g_lane[0].first[28]`` (launch clock
+  169.5 ps, capture 219.3 ps), a flop's output straight into the next
+  scan input.
+
+Both are of the size that a further timing round on this routed layout
+mends with a few cells, and with the held-wire route such a round moves
+nothing else. ``make eco`` runs one timing round so far; the timing step
+now removes filler cells first, so that it can run on its own result.
+These figures are the flow's own; the run had not reached its views and
+sign-off when this record was written.

@@ -64,19 +64,24 @@ Run r19 (the flow at the head), not signed off:
   a leaf buffer in the next, 60 ps of wire on M4. With clock nets on M5 to
   M7 the routed base read 355.1 ps at its latest register, extracted, with
   setup +2.2 ps at SS, hold +0.3 ps at FF and every port register inside
-  its window. Feed buffers at the far gates gained 3 ps.
-- The ECO with a route of the whole block (1,331 cells added) took that base
-  to setup -5.4 ps, hold -11.8 ps at FF, 102 slew misses and 7 port
-  registers outside their window, with 20 ps and 20% of repair margin: a
-  whole-block route moves every wire, the clock's too.
-- The ECO's route of only the changed nets (`ECO_ROUTE=held`, now the
-  default): its first pass routes 7,485 nets (2,609 changed, 4,683 near new
-  cells) around 62,349 held nets and ended on 76 markers in 33 minutes; a
-  second pass that released only the nets that those markers named ended
-  on 258. The second pass now releases every net within 1 um of a marker;
-  that run had not finished when this was written (`runs/r19_eco.rst`).
-- `clk` insertion after the ECO and the single `make signoff` from an empty
-  build folder at a release commit have not been measured on run r19.
+  its window (`runs/r19_clock_stage.rst`). Feed buffers at the far gates
+  gained 3 ps.
+- An ECO that routed the whole block took that base to setup -5.4 ps, hold
+  -11.8 ps at FF, 102 slew misses and 7 port registers outside their
+  window, with 20 ps and 20% of repair margin: such a route moves every
+  wire, the clock's too.
+- The ECO now routes only the nets that it changes (`ECO_ROUTE=held`): on
+  run r19's base, with 10 ps and 10% of margin, it added 126 cells, gave
+  1,018 of 69,834 nets new wires in two passes (21 minutes, no marker left)
+  and moved no other wire. On its own extraction `clk` insertion is
+  345.9 ps (cap 350 ps), every port register lies inside its window and no
+  pin misses the slew limit; setup misses by 6.2 ps at SS on one path
+  (`u_lanes.u_arbiter.stall` to `process_done`) and hold by 14.6 ps at FF
+  on one scan path (`runs/r19_eco.rst`). A further timing round on that
+  layout, which the held-wire route allows, has not been made part of
+  `make eco`.
+- Run r19 has not reached its views and sign-off, and no `make signoff`
+  from an empty build folder has run at the head.
 
 ## RTL freeze and outline
 

@@ -215,6 +215,9 @@ are named by their ``+test`` argument.
        placement, undoes any resize to another width, and repairs setup by
        threshold swaps, pin swaps, cloning and buffers only.
      - ``signoff`` frozen check of run r18 (placement and clock tree kept)
+       and of run r19's ECO layout (placement kept, 1,008 nets rerouted;
+       the clock tree is no longer kept, since the ECO's register lifts
+       leave buffers without a load)
    * - 25
      - A detailed route on the routed database moves untouched nets and
        can stop with DRT-1231 on nets that the ECO did not touch.

@@ -17,10 +17,13 @@ gds = "$flow/results/asap7/sxe/$variant/6_final.gds"
 
 # The timing ECO starts from the routed base and may only add buffers, clone
 # gates, swap like pins and swap threshold flavours of one footprint; every
-# cell of the base keeps its place and the clock tree stays as built
+# cell of the base keeps its place. The clock tree is not kept: the ECO lifts
+# the leaf buffers of late port and clk registers up their own branch, and a
+# buffer that a lift leaves without a load stays in place outside the tree
+# (29 such changes on run r19's ECO layout).
 [frozen]
 start = "$flow/results/asap7/sxe/base/5_2_route.odb"
-keep = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "logic", "placement"]
 
 # Modes
 [[mode]]

@@ -73,7 +73,8 @@ Run r19 (the flow at the head), not signed off:
 - The ECO now routes only the nets that it changes (`ECO_ROUTE=held`): on
   run r19's base, with 10 ps and 10% of margin, it added 126 cells, gave
   1,018 of 69,834 nets new wires in two passes (21 minutes, no marker left)
-  and moved no other wire. On its own extraction `clk` insertion is
+  and moved no other wire; signoff's `frozen` check counted 1,008 nets
+  rerouted, no cell moved or removed (run r18's whole-block route: 37,203). On its own extraction `clk` insertion is
   345.9 ps (cap 350 ps), every port register lies inside its window and no
   pin misses the slew limit; setup misses by 6.2 ps at SS on one path
   (`u_lanes.u_arbiter.stall` to `process_done`) and hold by 14.6 ps at FF

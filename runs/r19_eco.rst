@@ -228,3 +228,36 @@ Ports, pins, pin order, outline, logic and placement were kept, and
 tree was not: the lifts leave buffers in place without a load, which the
 check counts as removed from the tree. ``clock_tree`` is therefore no
 longer in the ``[frozen]`` keep list, with that reason.
+
+A second timing round
+---------------------
+
+The timing step ran again as a trial on the first round's result (its
+``5_route.odb`` and ``eco_timing.spef`` in place of the routed base's,
+commit ba38179, no port or late lifts asked for, 6 threads)::
+
+  eco timing before: slow setup WNS     -6.2 TNS      -12.0  hold WNS    15.2 TNS      0.0 ps
+  eco timing before: fast setup WNS    116.5 TNS        0.0  hold WNS   -14.6 TNS    -14.6 ps
+  Found 3 endpoints with setup violations.
+  Resized 12 instances: 0 up, 0 up match, 0 down, 12 VT
+  Found 23 endpoints with hold violations.
+  Inserted 24 hold buffers.
+  eco: 24 cells added, 12 resized, 0 removed
+  eco: 47 nets to route again, 0 resized cells with new pin shapes
+  eco: held-wire route pass 1 took 586 s                      (peak 10.9 GB)
+  eco: held-wire route pass 1 left markers on 2 nets, 2 released: _052316_ net11000
+  eco: held-wire route pass 2 took 264 s
+  eco: held-wire route pass 2 clean, 257 nets routed
+  eco timing after: slow setup WNS      9.3 TNS        0.0  hold WNS    32.8 TNS      0.0 ps
+  eco timing after: fast setup WNS    116.5 TNS        0.0  hold WNS     7.1 TNS      0.0 ps
+  eco timing after: 0 slew and 0 capacitance violations
+  eco timing after: clk insertion min 219.1 mean 298.1 max 346.0 ps over 8140 registers
+  eco timing after: 719 port registers, 0 more than 47.05 ps from their clock's mean
+
+The first pass went 773, 47, 26, 5, 5, 3, 3, 3, 3 and 3 markers, the second
+259, 25, 3 and 0. On the flow's own extraction at SS and FF every target
+of the ECO is met after two rounds: setup +9.3 ps, hold +7.1 ps, no slew
+miss, ``clk`` insertion 346.0 ps and every port register inside its window.
+TT was not timed in the flow, and sign-off has not judged this layout.
+``make eco`` does not yet run the second round; that, its views and a
+sign-off run are the next steps.

@@ -78,9 +78,11 @@ Run r19 (the flow at the head), not signed off:
   345.9 ps (cap 350 ps), every port register lies inside its window and no
   pin misses the slew limit; setup misses by 6.2 ps at SS on one path
   (`u_lanes.u_arbiter.stall` to `process_done`) and hold by 14.6 ps at FF
-  on one scan path (`runs/r19_eco.rst`). A further timing round on that
-  layout, which the held-wire route allows, has not been made part of
-  `make eco`.
+  on one scan path (`runs/r19_eco.rst`). A second timing round, run as a
+  trial on that layout (24 cells, 257 nets rerouted), left setup +9.3 ps
+  at SS and hold +7.1 ps at FF with insertion 346.0 ps, no slew miss and
+  the window met, on the flow's own extraction; `make eco` does not yet
+  run that round.
 - Run r19 has not reached its views and sign-off, and no `make signoff`
   from an empty build folder has run at the head.
 

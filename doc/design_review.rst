@@ -236,8 +236,9 @@ are named by their ``+test`` argument.
        whole-block route took setup, hold, slew and the port window to
        misses; the held-wire route gave 1,018 of 69,834 nets new wires in
        two passes with no marker left and no DRT-1231, and moved no other
-       wire); the signoff ``frozen`` count of rerouted nets has not run
-       on it yet
+       wire; signoff counted 1,008 nets rerouted, but its ``routing`` and
+       ``drc`` checks found corner-spacing markers where new wires meet
+       held ones); still open
    * - 26
      - A spare cluster pitch taken from the full period is too wide for an
        enable fix, which has well under a period.

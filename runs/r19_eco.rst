@@ -261,3 +261,49 @@ miss, ``clk`` insertion 346.0 ps and every port register inside its window.
 TT was not timed in the flow, and sign-off has not judged this layout.
 ``make eco`` does not yet run the second round; that, its views and a
 sign-off run are the next steps.
+
+Sign-off of the first round's layout
+------------------------------------
+
+``make signoff`` at commit c22452e went on to the views and the whole
+``signoff`` run on the first round's layout (one timing round, the
+``[frozen]`` table still keeping the clock tree)::
+
+  SIGNOFF FAIL sxe (not signed off): 23 passed; failed: frozen, routing, drc, clocks, electrical, rebuilt; open: slack; not applicable: antenna, levels, faults, record
+  fail setup/func/SS: -0.006223 ns (at least 0), u_lanes.u_arbiter.stall$_DFF_P_/QN to u_lanes.u_arbiter.process_done$_SDFF_PP0_/D; 2 of 17604 endpoints miss
+  fail hold/func/FF: -0.014581 ns (at least 0), ...second[2]$_DFF_P_/QN to ...first[28]$_DFF_P_/SI; 1 of 17604 endpoints miss
+  fail hold/func/TT: -0.002164 ns (at least 0), the same path
+  fail rules/Corner_Spacing/M2: 66 in .../routing/violations.txt: _000600_ and _000601_ at 129.120 84.879 um, ...
+  fail rules/Corner_Spacing/M3: 181 ...
+  fail rules/Corner_Spacing/M4: 2 ...
+  fail rule/M2.S.6: 21 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (175.63, 126.26) in sxe, ...
+  fail rule/M3.S.6: 79 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (183.52, 120.75) in sxe, ...
+  fail clocks pending/*: nothing fails under the pending row sxe:clocks: remove the row
+  fail electrical pending/*: nothing fails under the pending row sxe:electrical: remove the row
+  fail clock_tree: 29 changes: ... (removed) ...
+  fail views/sxe_slow.lib: 2183 entries differ from build/views/sxe_slow.lib (and typical, fast)
+
+* ``clocks`` and ``electrical`` pass: every port register inside its
+  window at every corner, clock-pin slew, and no slew, capacitance or
+  fanout miss. They failed only because their pending rows, written for
+  run r18, had nothing left to cover; the rows are gone.
+* ``slack`` agrees with the flow's own figures at SS and FF, and adds hold
+  -2.2 ps at TT on the same scan path.
+* ``routing`` and ``drc`` fail on corner-to-corner spacing on M2 and M3
+  (249 router markers, 100 deck markers on the 84 windows that the deck
+  ran), most in the field unit's copy-gate area where the new wires meet
+  held ones. The scratch route saw the held wires as special wiring and
+  did not hold its new wires to corner spacing against them. This is a
+  fault of the held-wire route as built, not yet mended; the remedy to try
+  is a final pass in which both nets of each such pair are regular.
+* ``frozen`` failed on the clock tree only (above); ``rebuilt`` on views
+  that are still run r18's.
+* ``make clock-report`` passed: ``clk`` 345.9 ps at SS and 247.2 ps at FF
+  (cap 350 ps), ``ctl_clk`` 315.4 ps. ``x-check``, ``scan-check`` and
+  ``cell-check`` passed (67,745 cells of the function, 1,305 spare, SLVT
+  12.19%, 97.39% of flops gated with the spares).
+* Cell area 9,635.8 um2, wire 511,220 um, power 67.36 mW.
+
+The signoff run's report is not committed; ``runs/signoff.csv`` stays run
+r18's, since that run was made with ``--record`` on a layout that is not a
+release.

@@ -83,8 +83,16 @@ Run r19 (the flow at the head), not signed off:
   at SS and hold +7.1 ps at FF with insertion 346.0 ps, no slew miss and
   the window met, on the flow's own extraction; `make eco` does not yet
   run that round.
-- Run r19 has not reached its views and sign-off, and no `make signoff`
-  from an empty build folder has run at the head.
+- `signoff` on the first round's layout (commit c22452e): `SIGNOFF FAIL
+  sxe: 23 passed; failed: frozen, routing, drc, clocks, electrical,
+  rebuilt; open: slack`. `clocks` and `electrical` passed their items and
+  failed only on run r18's pending rows, now removed; `make clock-report`
+  passed (`clk` 345.9 ps). `routing` and `drc` found 249 and 100
+  corner-to-corner spacing markers on M2 and M3 where the held-wire route's
+  new wires meet held ones, a fault of that route as built, not yet
+  mended. `frozen` failed on the clock tree, which has left the keep list;
+  `rebuilt` on views that are still run r18's.
+- No `make signoff` from an empty build folder has run at the head.
 
 ## RTL freeze and outline
 

@@ -54,6 +54,13 @@ ECO_SLEW_MARGIN ?= 10
 # The buffer that the ECO puts behind a scan flop whose net misses the slew
 # limit
 ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_L
+# The held-wire route runs the router's own check on the whole database
+# after a clean pass, and with more than one check routes the nets of its
+# markers again before the next. The scratch route passes over
+# corner-to-corner spacing between its new wires' min-area patches and held
+# wires; on run r19 such routes went from 291 markers only to 255, so the
+# default reports the markers and leaves them to sign-off.
+ECO_CHECK_ROUNDS ?= 1
 # Final results that views and measurements read: the ECO's once it has run
 FINAL_RESULTS ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(ECO_RESULTS),$(FLOW_RESULTS))
 
@@ -105,21 +112,22 @@ final: route
 # only when one of its inputs changed.
 eco: final
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
-	grep '^final: \|^eco ' $(FLOW_WORK)/logs/asap7/sxe/*/6_report.log $(FLOW_LOGS)/eco_clock_*.log $(FLOW_LOGS)/eco_timing.log
-	grep 'FLW-099[01467]' $(FLOW_LOGS)/eco_clock_*.log $(FLOW_LOGS)/eco_timing.log
+	grep '^final: \|^eco ' $(FLOW_WORK)/logs/asap7/sxe/*/6_report.log $(FLOW_LOGS)/eco_clock_*.log $(FLOW_LOGS)/eco_timing_*.log
+	grep 'FLW-099[014678]' $(FLOW_LOGS)/eco_clock_*.log $(FLOW_LOGS)/eco_timing_*.log
 
 ECO_ARGS = SXE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) SXE_ECO_BASE_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \
 	SXE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) SXE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	SXE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) SXE_ECO_SLEW_CELL=$(ECO_SLEW_CELL) \
 	SXE_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) SXE_ECO_CLOCK_LATE=$(ECO_CLOCK_LATE) \
-	SXE_ECO_ROUTE=$(ECO_ROUTE) SXE_ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES) SXE_ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) SXE_ECO_LATE_LIFT=$(ECO_LATE_LIFT)
+	SXE_ECO_ROUTE=$(ECO_ROUTE) SXE_ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES) SXE_ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) SXE_ECO_LATE_LIFT=$(ECO_LATE_LIFT) \
+	SXE_ECO_CHECK_ROUNDS=$(ECO_CHECK_ROUNDS)
 
 # The clock step runs again on its own result, up to ECO_CLOCK_ROUNDS times,
 # until it finds nothing to move, since the moved pins' wires are judged only
 # once routed
 ECO_CLOCK_ROUNDS ?= 2
 
-$(ECO_RESULTS)/eco_clock.odb: $(FLOW_RESULTS)/6_final.spef flow/eco.tcl flow/port_clock.tcl flow/final_prepare.tcl
+$(ECO_RESULTS)/eco_clock.odb: $(FLOW_RESULTS)/6_final.spef flow/eco.tcl flow/eco_hold.py flow/eco_scratch.tcl flow/port_clock.tcl flow/final_prepare.tcl
 	@mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/eco_clock.odb
 	for round in $$(seq 1 $(ECO_CLOCK_ROUNDS)); do \
@@ -130,10 +138,21 @@ $(ECO_RESULTS)/eco_clock.odb: $(FLOW_RESULTS)/6_final.spef flow/eco.tcl flow/por
 		grep -qx 'eco clock: closed' $(FLOW_LOGS)/eco_clock_$$round.log && break; \
 	done
 
+# The timing step runs again on its own result, up to ECO_TIMING_ROUNDS
+# times, until setup, hold, slew and the port window are met: each round's
+# repair leaves room for the wires that its route adds, and a later round
+# repairs what the route still took away
+ECO_TIMING_ROUNDS ?= 2
+
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_clock.odb
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_timing SXE_ECO_STEP=timing $(ECO_ARGS)
-	tail -n 1 $(FLOW_LOGS)/eco_timing.log | grep -qx 'eco timing: done' || \
-		{ echo "eco timing step failed, see $(FLOW_LOGS)/eco_timing.log"; rm -f $@; exit 1; }
+	rm -f $@ $(FLOW_LOGS)/eco_timing_*.log $(ECO_RESULTS)/eco_changed_timing_*.txt
+	for round in $$(seq 1 $(ECO_TIMING_ROUNDS)); do \
+		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_timing_$$round SXE_ECO_STEP=timing \
+			SXE_ECO_TIMING_ROUND=$$round $(ECO_ARGS) || { rm -f $@; exit 1; }; \
+		tail -n 1 $(FLOW_LOGS)/eco_timing_$$round.log | grep -qx 'eco timing: done' || \
+			{ echo "eco timing step failed, see $(FLOW_LOGS)/eco_timing_$$round.log"; rm -f $@; exit 1; }; \
+		grep -qx 'eco timing: closed' $(FLOW_LOGS)/eco_timing_$$round.log && break; \
+	done
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb flow/final_prepare.tcl flow/final_timing.tcl
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds

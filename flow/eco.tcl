@@ -24,10 +24,33 @@ if {$step eq "clock" && $::env(SXE_ECO_CLOCK_ROUND) == 1} {
   set ::env(RESULTS_DIR) $out
   load_design eco_clock.odb 5_route.sdc
   set base_spef $out/eco_clock.spef
-} else {
+} elseif {$::env(SXE_ECO_TIMING_ROUND) == 1} {
   set ::env(RESULTS_DIR) $out
   load_design eco_clock.odb 5_route.sdc
   set base_spef $out/eco_clock.spef
+} else {
+  # A later timing round repairs what the last one's route left, on that
+  # route's own parasitics
+  set ::env(RESULTS_DIR) $out
+  load_design 5_route.odb 5_route.sdc
+  set base_spef $out/eco_timing.spef
+}
+set round [expr {$step eq "clock" ? $::env(SXE_ECO_CLOCK_ROUND) : $::env(SXE_ECO_TIMING_ROUND)}]
+
+# Nets that earlier rounds routed again, so that the router's check after
+# this round's route also judges their markers; the first clock round starts
+# from the base and clears the list
+set ::sxe_changed_before [dict create]
+foreach file [lsort [glob -nocomplain $out/eco_changed_*.txt]] {
+  if {$step eq "clock" && $round == 1} {
+    file delete $file
+    continue
+  }
+  set handle [open $file]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    dict set ::sxe_changed_before $name 1
+  }
+  close $handle
 }
 source $::env(SXE_FLOW_DIR)/report_corners.tcl
 source $::env(SXE_FLOW_DIR)/port_clock.tcl
@@ -179,8 +202,10 @@ if {$step eq "clock"} {
 
   # Bring the latest registers in, when asked (SXE_ECO_LATE_LIFT, in ps at
   # SS; 0 leaves them): each register's leaf buffer climbs its own branch
-  # toward 15 ps under the threshold, as run r17's ECO did
-  if {$::env(SXE_ECO_LATE_LIFT) > 0} {
+  # toward 15 ps under the threshold, as run r17's ECO did. Only the first
+  # round lifts, so that a later round repairs data paths on a tree that
+  # stays put.
+  if {$::env(SXE_ECO_LATE_LIFT) > 0 && $round == 1} {
     set lifted [sxe_late_clock_fix clk $::env(SXE_ECO_LATE_LIFT) [expr {$::env(SXE_ECO_LATE_LIFT) - 15}]]
     utl::info FLW 990 "eco timing: [llength $lifted] leaf buffers of registers after $::env(SXE_ECO_LATE_LIFT) ps lifted"
     sxe_read_spef $base_spef
@@ -504,13 +529,116 @@ proc sxe_scratch_marker_boxes {report grow} {
   close $handle
   return $boxes
 }
+# The router's own check on the whole database
+# The scratch route sees the held wires as special wiring, and its checks
+# pass over some of their corners: run r19's first timing round ended both
+# passes clean, yet its layout held 249 corner-to-corner spacing markers on
+# M2 to M4, each between a new wire (in 223 of them a new wire's min-area
+# patch) and a held one. The router's check_drc, run on the whole database
+# with every wire regular, names them. It runs in a session of its own,
+# since it takes about 30 GB. Markers that name two nets, one of them
+# routed again by this round or an earlier one, are returned as
+# {type nets box}; the rest are the base's own and are left.
+proc sxe_router_check {stem} {
+  global changed
+  set block [ord::get_db_block]
+  write_db $stem.odb
+  set handle [open $stem.tcl w]
+  puts $handle "read_db $stem.odb"
+  puts $handle "drt::check_drc -output_file $stem.rpt"
+  puts $handle "puts {eco check: done}"
+  close $handle
+  file delete -force $stem.rpt
+  set check_start [clock seconds]
+  catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $stem.tcl > $stem.log 2>@1}
+  file delete -force $stem.odb
+  set handle [open $stem.log]
+  set text [read $handle]
+  close $handle
+  if {[string first "eco check: done" $text] < 0 || ![file exists $stem.rpt]} {
+    error "eco: the router's check did not finish, see $stem.log"
+  }
+  set found {}
+  set type ""
+  set nets {}
+  set total 0
+  set handle [open $stem.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set nets {}
+      incr total
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regsub {^net:} $source {} name]} {
+          lappend nets $name
+        }
+      }
+      set nets [lsort -unique $nets]
+    } elseif {[regexp {bbox = (.*)$} $line -> box]} {
+      if {[llength $nets] < 2} {
+        continue
+      }
+      set touched 0
+      foreach name $nets {
+        if {[dict exists $changed $name] || [dict exists $::sxe_changed_before $name]} {
+          set touched 1
+        }
+      }
+      if {$touched} {
+        lappend found [list $type $nets $box]
+      }
+    } elseif {[string trim $line] ne ""} {
+      close $handle
+      error "eco: unread line in $stem.rpt: $line"
+    }
+  }
+  close $handle
+  utl::info FLW 996 "eco: the router's check took [expr {[clock seconds] - $check_start}] s, $total markers, [llength $found] between a changed net and another"
+  return $found
+}
+
+# Nets to release for the router's check markers: both nets of a marker,
+# but of a marker between a clock net and another net only the other, so
+# that the clock's wires stay as built
+proc sxe_check_release {markers} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach marker $markers {
+    set releasable {}
+    set clocks {}
+    foreach name [lindex $marker 1] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend clocks $name
+      } else {
+        lappend releasable $name
+      }
+    }
+    if {![llength $releasable]} {
+      set releasable $clocks
+    }
+    lappend names {*}$releasable
+  }
+  return [lsort -unique $names]
+}
+
+# Passes of the held-wire route
+# A pass that ends clean is followed by the router's check. Its markers'
+# nets lose their wires and the next pass routes them, now as regular nets
+# beside each other, until the check is clean or ECO_CHECK_ROUNDS checks
+# have run; what is left then goes on to sign-off, which judges it.
 proc sxe_route_held {step out} {
   global changed
   set block [ord::get_db_block]
   set marker_boxes {}
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  set checks 0
+  set marked 0
+  for {set pass 1} {$pass <= 12} {incr pass} {
     set pass_start [clock seconds]
-    set stem $out/eco_${step}_held_$pass
+    set stem $out/eco_${step}_${::round}_held_$pass
     file delete -force $stem.drc $stem.routed.def
     # Keep-out boxes around the new cells, in the first pass: nets with wires
     # on M1 to M3 over them are released, since a held wire over a new pin
@@ -551,10 +679,11 @@ proc sxe_route_held {step out} {
     set ::env(SXE_SCRATCH_DEF) $stem.scratch.def
     set ::env(SXE_SCRATCH_ROUTED) $stem.routed.def
     set ::env(SXE_SCRATCH_DRC) $stem.drc
-    # The first two passes stop after ten iterations, since a marker against
-    # a held wire stays through every iteration (run r19's first pass ended
-    # on 94 markers after 102 and 94); the last runs to the end
-    set ::env(SXE_SCRATCH_ITERATIONS) [expr {$pass < 3 ? 10 : 0}]
+    # A pass stops after ten iterations, since a marker against a held wire
+    # stays through every iteration (run r19's first pass ended on 94
+    # markers after 102 and 94); the third pass in a row after one that
+    # left markers runs to the end
+    set ::env(SXE_SCRATCH_ITERATIONS) [expr {$marked < 2 ? 10 : 0}]
     set status [catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
       $::env(SXE_FLOW_DIR)/eco_scratch.tcl > $stem.log 2>@1} message]
     set handle [open $stem.log]
@@ -583,8 +712,32 @@ proc sxe_route_held {step out} {
         return 0
       }
       utl::info FLW 996 "eco: held-wire route pass $pass clean, [dict size $changed] nets routed"
-      return 1
+      set marked 0
+      set markers [sxe_router_check $stem.check]
+      incr checks
+      if {![llength $markers]} {
+        utl::info FLW 996 "eco: the router's check is clean"
+        return 1
+      }
+      set counts [dict create]
+      foreach marker $markers {
+        dict incr counts [lindex $marker 0]
+      }
+      utl::warn FLW 996 "eco: the router's check names [llength $markers] markers with a routed-again net: $counts"
+      if {$checks >= $::env(SXE_ECO_CHECK_ROUNDS)} {
+        utl::warn FLW 996 "eco: markers of the router's check left after $checks checks; sign-off judges them"
+        return 1
+      }
+      set released [sxe_check_release $markers]
+      foreach name $released {
+        set net [$block findNet $name]
+        dict set changed $name $net
+        sxe_unroute [list $net]
+      }
+      utl::info FLW 996 "eco: [llength $released] nets of the router's check markers released"
+      continue
     }
+    incr marked
     set released {}
     foreach name $names {
       set net [$block findNet $name]
@@ -674,6 +827,9 @@ if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 utl::info FLW 991 "eco: [dict size $changed] nets routed again in [expr {[clock seconds] - $started}] s"
+set handle [open $out/eco_changed_${step}_$round.txt w]
+puts $handle [join [dict keys $changed] "\n"]
+close $handle
 
 # Write the database before extracting
 # extract_parasitics drops the router's patches from the wires, and run r16's
@@ -703,4 +859,34 @@ sxe_insertion_report "eco $step after" clk
 sxe_port_clock_report "eco $step after"
 report_checks -path_delay max -scenes slow -fields {slew cap fanout}
 report_checks -path_delay min -scenes fast
+
+# The timing step is closed when setup and hold are met at every corner,
+# with no slew or capacitance miss and every port register inside its
+# window; otherwise make runs another round on this result
+if {$step eq "timing"} {
+  set open {}
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -max -scene $corner] < 0} {
+      lappend open "setup at $corner"
+    }
+    if {[sta::worst_slack -min -scene $corner] < 0} {
+      lappend open "hold at $corner"
+    }
+    foreach entry [sxe_port_offsets $corner] {
+      if {abs([lindex $entry 0]) > $window} {
+        lappend open "port window at $corner"
+        break
+      }
+    }
+  }
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    lappend open "slew or capacitance"
+  }
+  if {[llength $open]} {
+    utl::info FLW 998 "eco timing round $round: open: [join $open {, }]"
+  } else {
+    utl::info FLW 998 "eco timing round $round: closed"
+    puts "eco timing: closed"
+  }
+}
 puts "eco $step: done"

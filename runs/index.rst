@@ -171,11 +171,11 @@ the SRAM views are estimates, because those views are typical only.
      - 9,646
      - 60,171 synthesized, 67,968 final and 1,305 spare
    * - `r19 <r19_clock_stage.rst>`_ (clock nets on M5 to M7; `ECO <r19_eco.rst>`_ with the held-wire route)
-     - routed base from an empty build folder, extracted, then the held-wire ECO (flow's own extraction); no sign-off run
-     - 2.2 (base), -6.2 (ECO)
-     - 0, -12.0
-     - 0.3, -14.6
+     - routed base from an empty build folder, extracted, then two held-wire timing rounds (commit 896c73c) and a whole sign-off run, SIGNOFF FAIL (routing and drc open; slack, rebuilt and record failed on a stale pending row and release 1.2's views and record)
+     - 2.2 (base), 9.3 (ECO)
+     - 0, 0
+     - 0.3 (base), 7.1 (ECO)
      - 0
-     - 0 (base)
-     - not measured
-     - not measured
+     - 0 (base), 300 corner spacing (ECO)
+     - 9,638
+     - 60,171 synthesized, 67,769 final and 1,305 spare

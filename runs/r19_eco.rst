@@ -307,3 +307,183 @@ Sign-off of the first round's layout
 The signoff run's report is not committed; ``runs/signoff.csv`` stays run
 r18's, since that run was made with ``--record`` on a layout that is not a
 release.
+
+Corner-spacing markers of the held-wire route
+---------------------------------------------
+
+Cause
+~~~~~
+
+The router's own ``check_drc`` (``drt::check_drc``), run on the first
+timing round's database with every wire a regular wire (8 threads, 134 s,
+about 30 GB), reported 1,071 markers. 251 of them name two nets of which
+one was routed again by the ECO, all but one of type ``Corner Spacing`` on
+M2 to M4; signoff's ``routing`` check had listed 249 such pairs. The other
+820 name one net, or two nets of the base that the ECO left alone (53
+corner-spacing pairs among them); signoff's ``routing`` check listed none
+of those, and the flow leaves them alone.
+
+Of signoff's 249 corner-spacing pairs, 223 lie within 40 nm of a min-area
+patch (a ``RECT`` in the net's routing) of one of the two nets. In the
+first, at (131.679, 148.056) um on M3, the held net ``_000509_`` ends at
+(131.670, 148.050) and the patch that the first pass gave ``net11902``
+starts at (131.688, 148.058): 18 nm across and 8 nm up, against 20 nm of
+corner spacing. Read back from the scratch design, the held wire had the
+same shape as in the ECO's database (its ends, extensions and patches), so
+the shapes were right and the scratch route's checks did not hold the new
+wire's patch to corner spacing against special wiring. Neither pass's
+marker report named the pair.
+
+Attempts
+~~~~~~~~
+
+Each ran on run r19's layouts, on 8 threads, as a trial outside ``make``:
+
+1. **Route the check's nets again in further held-wire passes.** After a
+   clean pass the ECO runs the check, releases both nets of each marker
+   (of a pair with a clock net only the other) and routes them in the
+   next pass, now side by side as regular nets. On the second timing
+   round (24 cells added; the ECO of commit 896c73c with
+   ``ECO_CHECK_ROUNDS=5``)::
+
+     eco: the router's check took 137 s, 1125 markers, 291 between a changed net and another
+     eco: 414 nets of the router's check markers released
+     eco: held-wire route pass 3 took 756 s
+     eco: held-wire route pass 3 left markers on 4 nets, 4 released: _049899_ _053616_ net11202 net11465
+     eco: held-wire route pass 4 took 242 s
+     eco: held-wire route pass 4 clean, 733 nets routed
+     eco: the router's check took 158 s, 1078 markers, 255 between a changed net and another
+
+   Pass 3 went 2,604, 379, 193, 22, 11, 11, 7, 7, 7 and 7 markers, pass 4
+   611, 94, 62 and 0. Only 82 of the 255 pairs were among the 291; the
+   rest were new, between the new routes' patches and other held wires.
+   Each cycle took about 20 minutes and removed about one marker in eight.
+   The trial was stopped in the next pass. The flow keeps the check, and
+   by default (``ECO_CHECK_ROUNDS=1``) only reports its markers.
+2. **Hold the other nets as regular wires in the scratch design.** With
+   the released nets unrouted, every other net kept its ``ROUTED`` wires
+   and lost its guides after the global route. The first iteration took
+   9.5 minutes (the special-wiring pass: about 2.5) and ended on 4,040
+   markers, the second on 351, and the third stopped with
+   ``[ERROR DRT-1231] Pin u_lanes.g_gather\[2\].u_gather.request_used\[0\]$_DFF_P_/SI
+   does not have access point``. With ``FIXED`` instead of ``ROUTED``
+   wires, the second round's first pass took 9.6 minutes for its first
+   iteration (1,248 markers, against 773 in 2.5 minutes as special
+   wiring) and was stopped in its second.
+3. **Route the marked nets in the ECO's own database.** On the first
+   round's layout, the 391 nets of the check's markers lost their wires
+   and every other net its guides, and the detailed router ran on the
+   whole database: 3,678, 336, 267, 226, 223, 223, 223 and 223 markers in
+   eight iterations (10, 9 and then about 2 minutes each, 26 GB), stuck on
+   markers against wires without guides. It was stopped there, because the
+   run r19 ECO below needed the memory.
+
+4. **Caps at the held shapes' ends in the scratch design.** Each end of a
+   held M2 or M3 shape (wires, patches and via pads) got a rectangle of
+   its net reaching 20 nm past the end and 2 nm past each side, so that
+   ordinary spacing to the cap would keep a new corner 20 nm from the held
+   one. The second round's first pass then went 3,282, 1,675, 1,572 and
+   1,209 markers in four iterations (without caps: 773, 47, 26 and 5): a
+   cap bars a new wire from passing a held line end on the next track as
+   well, which corner spacing allows. It was stopped there.
+
+None of these gives a clean layout in a time that suits an ECO, and the
+held-wire route's corner-spacing markers stay open in ``signoff/pending``
+(``routing`` and ``drc``).
+
+Two timing rounds in ``make eco``, and sign-off (commit 896c73c)
+----------------------------------------------------------------
+
+``make eco`` now runs the timing step again on its own result until setup,
+hold, slew and the port window are met (``ECO_TIMING_ROUNDS``, 2), and
+runs the router's check after each round's held-wire route
+(``ECO_CHECK_ROUNDS=1``, report only). ``make signoff`` ran at commit
+896c73c in run r19's build folder, from the routed base on (8 threads; the
+base stages were up to date). The flow's own lines::
+
+  eco clock: closed
+  eco: 126 cells added, 4 resized, 0 removed                     (round 1)
+  eco: held-wire route pass 1 took 755 s
+  eco: held-wire route pass 1 left markers on 2 nets, 2 released: _053627_ net11466
+  eco: held-wire route pass 2 took 164 s
+  eco: held-wire route pass 2 clean, 1018 nets routed
+  eco: the router's check took 145 s, 1071 markers, 230 between a changed net and another
+  eco timing after: slow setup WNS     -6.2 TNS      -12.0  hold WNS    15.2 TNS      0.0 ps
+  eco timing after: fast setup WNS    116.5 TNS        0.0  hold WNS   -14.6 TNS    -14.6 ps
+  eco timing round 1: open: setup at slow, hold at fast
+  eco: 24 cells added, 12 resized, 0 removed                     (round 2)
+  eco: held-wire route pass 1 took 427 s
+  eco: held-wire route pass 2 took 185 s
+  eco: held-wire route pass 2 clean, 257 nets routed
+  eco: the router's check took 133 s, 1125 markers, 270 between a changed net and another
+  eco: 257 nets routed again in 891 s
+  eco timing after: slow setup WNS      9.3 TNS        0.0  hold WNS    32.8 TNS      0.0 ps
+  eco timing after: fast setup WNS    116.5 TNS        0.0  hold WNS     7.1 TNS      0.0 ps
+  eco timing after: 0 slew and 0 capacitance violations
+  eco timing round 2: closed
+
+Both rounds repeated the trials' figures exactly. The signoff run::
+
+  SIGNOFF FAIL sxe (not signed off): 26 passed; failed: slack, rebuilt, record; open: routing, drc; not applicable: antenna, levels, faults
+  fail pending/*: nothing fails under the pending row sxe:slack: remove the row
+  fail rules/Corner_Spacing/M2: 74 in .../routing/violations.txt: _000292_ and _054187_ at 130.056 83.565 um, ...
+  fail rules/Corner_Spacing/M3: 224 in .../routing/violations.txt: _000509_ and net11902 at 131.679 148.056 um, ...
+  fail rules/Corner_Spacing/M4: 2 in .../routing/violations.txt: ...
+  fail rule/M2.S.6: 26 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+  fail rule/M3.S.6: 94 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+  fail views/sxe_slow.lib: 2182 entries differ from build/views/sxe_slow.lib (and typical, fast)
+  fail hold_slack_ns: 0.007116, recorded as -0.028899 (within 0.0188)
+  cells_added 150, cells_removed 0, cells_resized 16, cells_moved 0, nets_rerouted 1236
+
+* ``slack`` passes every item: setup +9.3 ps at SS, hold +7.1 ps at FF and
+  +22.7 ps at TT. It failed only on its pending row, which is removed.
+* ``clocks``, ``electrical``, ``frozen`` (ports, pins, pin order, outline,
+  logic and placement kept; 1,236 nets rerouted, no cell moved) and every
+  other check pass, apart from the three below.
+* ``routing`` and ``drc`` stay open on the held-wire route's corner-spacing
+  markers (300 router markers; 120 deck markers on the 84 windows that the
+  deck ran), the cause and attempts above.
+* ``rebuilt`` compared run r18's committed views with this layout's; the
+  views of this run are now committed. ``record`` compared run r18's
+  ``runs/signoff.csv``, which a ``--record`` run at a release commit
+  replaces.
+* The project checks: ``make clock-report`` passed (``clk`` 346.0 ps at SS
+  and 247.3 ps at FF, cap 350 ps; ``ctl_clk`` 315.4 ps, cap 420 ps);
+  ``x-check``, ``scan-check``, ``cell-check`` (SLVT 12.21%, 98.43% of the
+  function's flops gated, 97.39% with the spares), ``power-check`` and
+  ``floorplan-check`` passed. ``make signoff`` ended ``make signoff:
+  FAIL`` on the signoff verdict.
+* Cell area 9,637.5 um2, wire 510,825 um, 300 router markers, power
+  67.36 mW, IR drop 2.36%.
+
+The final layout, cells only, each spare cluster framed, from this run
+(``make final-picture``):
+
+.. image:: r19_final.png
+
+Against run r17, the signed-off release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run r17 (release 1.1)
+     - run r19, this run
+   * - ``clk`` insertion at SS, final layout
+     - 340.8 ps after the ECO's clock moves (394.4 ps on its routed base)
+     - 346.0 ps (routed base: 355.1 ps)
+   * - setup at SS
+     - +6.7 ps
+     - +9.3 ps
+   * - hold at FF
+     - +8.3 ps
+     - +7.1 ps
+   * - nets given new wires by the ECO
+     - 68,008 (every signal net, twice)
+     - 1,236
+   * - ECO run time (timing step)
+     - two detailed routes of 34 minutes and 28 GB each
+     - two rounds of about 21 and 15 minutes, scratch routes of at most 16.5 GB, the router's check about 30 GB
+   * - router markers
+     - 0
+     - 300 corner-spacing (open)

@@ -238,7 +238,10 @@ are named by their ``+test`` argument.
        two passes with no marker left and no DRT-1231, and moved no other
        wire; signoff counted 1,008 nets rerouted, but its ``routing`` and
        ``drc`` checks found corner-spacing markers where new wires meet
-       held ones); still open
+       held ones); run r19's two-round ECO at commit 896c73c (1,236 nets
+       rerouted, no DRT-1231, setup and hold met at every corner, 300
+       corner-spacing markers at new wires' min-area patches beside held
+       wires, four remedies tried and recorded); still open
    * - 26
      - A spare cluster pitch taken from the full period is too wide for an
        enable fix, which has well under a period.

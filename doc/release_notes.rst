@@ -100,5 +100,9 @@ four-state reset run, scan, cell shares, power ratios and floorplan). Every
 step runs, and the target ends with ``make signoff: PASS`` only when all of
 them pass. Release 1.1 rebuilds from commit 8a68343. At the head of the
 repository ``make signoff`` builds run r19's flow (clock nets on M5 to M7,
-an ECO that routes only the nets that it changes), whose layout differs from
-release 1.2's and has not reached sign-off (the README's open items).
+an ECO that routes only the nets that it changes, in two timing rounds),
+whose layout differs from release 1.2's. Its sign-off at commit 896c73c
+met setup, hold, the clock caps and every other check but ``routing`` and
+``drc``, which stay open on 300 corner-spacing markers of the held-wire
+route (the README's open items); ``views/`` at the head holds run r19's
+views, and release 1.2's are those of commit ce6842c.

@@ -724,6 +724,23 @@ the changed nets in the ECO's own database; in run r18 its passes ended on
 markers against wires without guides and on DRT-1231 at an untouched scan
 enable pin.
 
+After the held-wire route's last clean pass the ECO runs the router's own
+check (``check_drc``) on the whole database, in which every wire is a
+regular wire, and reports the markers that name a net it routed again. The
+scratch route does not hold its new wires' min-area patches to corner
+spacing against the held special wiring: on run r19 the check found 230
+such corner-to-corner markers after the first timing round and 270 after
+the second, and signoff's ``routing`` check 300 on the final layout.
+Routing their nets again in further passes (``ECO_CHECK_ROUNDS`` above 1)
+took 291 markers only to 255, so by default the check reports them and
+sign-off judges them; they are an open item of the held-wire route.
+
+The timing step runs again on its own result, on its own extracted
+parasitics and without further clock lifts, until setup and hold are met
+at SS and FF with no slew or capacitance miss and every port register
+inside its window, up to ``ECO_TIMING_ROUNDS`` (2) rounds: each round's
+route adds wire that its repair could only estimate.
+
 Verification
 ------------
 

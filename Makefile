@@ -61,6 +61,11 @@ ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_L
 # wires; on run r19 such routes went from 291 markers only to 255, so the
 # default reports the markers and leaves them to sign-off.
 ECO_CHECK_ROUNDS ?= 1
+# After the last check, the nets of its markers are routed in the ECO's own
+# database, where every other wire is a regular wire, with this many
+# detailed-route iterations (0: not done); on run r19's final layout five
+# took them from 270 markers to 4 in about 32 minutes
+ECO_MARKED_ITERATIONS ?= 5
 # Final results that views and measurements read: the ECO's once it has run
 FINAL_RESULTS ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(ECO_RESULTS),$(FLOW_RESULTS))
 
@@ -120,14 +125,14 @@ ECO_ARGS = SXE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) SXE_ECO_BASE_SPEF=$(abspath
 	SXE_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) SXE_ECO_SLEW_CELL=$(ECO_SLEW_CELL) \
 	SXE_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) SXE_ECO_CLOCK_LATE=$(ECO_CLOCK_LATE) \
 	SXE_ECO_ROUTE=$(ECO_ROUTE) SXE_ECO_CLOCK_MOVES=$(ECO_CLOCK_MOVES) SXE_ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) SXE_ECO_LATE_LIFT=$(ECO_LATE_LIFT) \
-	SXE_ECO_CHECK_ROUNDS=$(ECO_CHECK_ROUNDS)
+	SXE_ECO_CHECK_ROUNDS=$(ECO_CHECK_ROUNDS) SXE_ECO_MARKED_ITERATIONS=$(ECO_MARKED_ITERATIONS)
 
 # The clock step runs again on its own result, up to ECO_CLOCK_ROUNDS times,
 # until it finds nothing to move, since the moved pins' wires are judged only
 # once routed
 ECO_CLOCK_ROUNDS ?= 2
 
-$(ECO_RESULTS)/eco_clock.odb: $(FLOW_RESULTS)/6_final.spef flow/eco.tcl flow/eco_hold.py flow/eco_scratch.tcl flow/port_clock.tcl flow/final_prepare.tcl
+$(ECO_RESULTS)/eco_clock.odb: $(FLOW_RESULTS)/6_final.spef flow/eco.tcl flow/eco_hold.py flow/eco_scratch.tcl flow/eco_marked.tcl flow/port_clock.tcl flow/final_prepare.tcl
 	@mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_RESULTS)/eco_clock.odb
 	for round in $$(seq 1 $(ECO_CLOCK_ROUNDS)); do \

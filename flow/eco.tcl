@@ -625,6 +625,59 @@ proc sxe_check_release {markers} {
   return [lsort -unique $names]
 }
 
+# Route the nets of the router's check markers in the ECO's own database
+# In a session of its own (flow/eco_marked.tcl), the named nets lose their
+# wires and every other net keeps its wires as regular wires without
+# guides, so that the detailed router holds the new wires to every rule
+# against them, corner spacing included, and moves nothing else. Their new
+# wires come back as in the held-wire passes. A session that stops (on
+# DRT-1231, say) leaves the held-wire result as it was.
+proc sxe_route_marked {stem markers} {
+  global changed
+  set block [ord::get_db_block]
+  set names [sxe_check_release $markers]
+  set start [clock seconds]
+  write_db $stem.odb
+  set handle [open $stem.names w]
+  puts $handle [join $names "\n"]
+  close $handle
+  set ::env(SXE_MARKED_ODB) $stem.odb
+  set ::env(SXE_MARKED_NAMES) $stem.names
+  set ::env(SXE_MARKED_DRC) $stem.drc
+  set ::env(SXE_MARKED_ROUTED) $stem.routed.def
+  set ::env(SXE_MARKED_ITERATIONS) $::env(SXE_ECO_MARKED_ITERATIONS)
+  file delete -force $stem.drc $stem.routed.def
+  catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+    $::env(SXE_FLOW_DIR)/eco_marked.tcl > $stem.log 2>@1}
+  file delete -force $stem.odb
+  set handle [open $stem.log]
+  set text [read $handle]
+  close $handle
+  if {[string first "eco marked: done" $text] < 0} {
+    utl::warn FLW 996 "eco: the route of the marked nets did not finish, see $stem.log; the held-wire result stays"
+    return 0
+  }
+  exec python3 $::env(SXE_FLOW_DIR)/eco_hold.py splice $stem.routed.def $stem.splice.def $stem.names >@ stdout
+  foreach name $names {
+    set net [$block findNet $name]
+    dict set changed $name $net
+    sxe_unroute [list $net]
+  }
+  read_def -floorplan_initialize $stem.splice.def
+  set open {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open $name
+    }
+  }
+  if {[llength $open]} {
+    error "eco: [llength $open] marked nets came back without wires: [lrange $open 0 9]"
+  }
+  utl::info FLW 996 "eco: [llength $names] nets of the router's check markers routed in the ECO's database in [expr {[clock seconds] - $start}] s, [llength [sxe_scratch_markers $stem.drc]] nets named by its own markers"
+  return 1
+}
+
 # Passes of the held-wire route
 # A pass that ends clean is followed by the router's check. Its markers'
 # nets lose their wires and the next pass routes them, now as regular nets
@@ -725,6 +778,18 @@ proc sxe_route_held {step out} {
       }
       utl::warn FLW 996 "eco: the router's check names [llength $markers] markers with a routed-again net: $counts"
       if {$checks >= $::env(SXE_ECO_CHECK_ROUNDS)} {
+        if {$::env(SXE_ECO_MARKED_ITERATIONS) > 0 && [sxe_route_marked $stem.marked $markers]} {
+          set markers [sxe_router_check $stem.marked_check]
+          if {![llength $markers]} {
+            utl::info FLW 996 "eco: the router's check is clean after the route of the marked nets"
+            return 1
+          }
+          set counts [dict create]
+          foreach marker $markers {
+            dict incr counts [lindex $marker 0]
+          }
+          utl::warn FLW 996 "eco: after the route of the marked nets the router's check names [llength $markers] markers with a routed-again net: $counts"
+        }
         utl::warn FLW 996 "eco: markers of the router's check left after $checks checks; sign-off judges them"
         return 1
       }

@@ -15,10 +15,12 @@ hold IN.def OUT.def TECH.lef [KEEPOUT RELEASED]
     new cells, since a held wire over a new cell's pin leaves the pin
     without access, and around the markers of a previous pass.
 
-splice IN.def OUT.def
+splice IN.def OUT.def [NAMES]
     Writes OUT.def, the header and NETS section of IN.def (the routed scratch
     design) without VIAS, COMPONENTS or PINS, for read_def -floorplan_initialize
     on the ECO's database, which then gives the listed nets their new wires.
+    With NAMES (a file of net names, one a line) only those nets are written,
+    each of which must be in IN.def.
 
 Anything in a net's routing that this script does not know stops it with an
 error, so that the ECO never continues on a partial conversion.
@@ -268,11 +270,29 @@ def hold(source, target, tech_lef, keepout_file=None, released_file=None):
           % (len(held), len(kept), len(released)))
 
 
-def splice(source, target):
+def splice(source, target, names_file=None):
     with open(source) as handle:
         lines = handle.read().split("\n")
     found = sections(lines)
     nets_start, nets_end = found["NETS"]
+    if names_file:
+        # Names compare without DEF's escapes, which it writes on brackets
+        # inside a name but not on a port's bus bit
+        with open(names_file) as handle:
+            wanted = set(handle.read().split())
+        selected = []
+        seen = set()
+        for tokens in statements(lines[nets_start + 1:nets_end]):
+            name = tokens[1].replace("\\", "")
+            if name in wanted:
+                selected.append("    " + " ".join(tokens))
+                seen.add(name)
+        missing = wanted - seen
+        if missing:
+            fail("%d nets to splice are not in %s: %s" % (len(missing), source, " ".join(sorted(missing)[:5])))
+        lines = lines[:nets_start] + ["NETS %d ;" % len(selected)] + selected + ["END NETS"] + lines[nets_end + 1:]
+        found = sections(lines)
+        nets_start, nets_end = found["NETS"]
     header = []
     for line in lines:
         words = line.split()
@@ -288,7 +308,7 @@ def splice(source, target):
 if __name__ == "__main__":
     if len(sys.argv) in (5, 7) and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
-    elif len(sys.argv) == 4 and sys.argv[1] == "splice":
+    elif len(sys.argv) in (4, 5) and sys.argv[1] == "splice":
         splice(*sys.argv[2:])
     else:
-        fail("usage: eco_hold.py hold IN.def OUT.def TECH.lef [KEEPOUT RELEASED] | splice IN.def OUT.def")
+        fail("usage: eco_hold.py hold IN.def OUT.def TECH.lef [KEEPOUT RELEASED] | splice IN.def OUT.def [NAMES]")

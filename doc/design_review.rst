@@ -241,7 +241,10 @@ are named by their ``+test`` argument.
        held ones); run r19's two-round ECO at commit 896c73c (1,236 nets
        rerouted, no DRT-1231, setup and hold met at every corner, 300
        corner-spacing markers at new wires' min-area patches beside held
-       wires, four remedies tried and recorded); still open
+       wires, four remedies tried and recorded; the last, the marked nets
+       routed in the ECO's own database, took 270 markers to 4 in a trial
+       and is now the ECO's last step, not yet judged by sign-off); still
+       open
    * - 26
      - A spare cluster pitch taken from the full period is too wide for an
        enable fix, which has well under a period.

@@ -731,9 +731,16 @@ scratch route does not hold its new wires' min-area patches to corner
 spacing against the held special wiring: on run r19 the check found 230
 such corner-to-corner markers after the first timing round and 270 after
 the second, and signoff's ``routing`` check 300 on the final layout.
-Routing their nets again in further passes (``ECO_CHECK_ROUNDS`` above 1)
-took 291 markers only to 255, so by default the check reports them and
-sign-off judges them; they are an open item of the held-wire route.
+Routing their nets again in further held-wire passes (``ECO_CHECK_ROUNDS``
+above 1) took 291 markers only to 255. The ECO therefore routes the nets of
+the check's markers once more in a session on its own database
+(``flow/eco_marked.tcl``, ``ECO_MARKED_ITERATIONS``, 5 detailed-route
+iterations): they lose their wires and every other net keeps its wires as
+regular wires without guides, so that the router holds the new wires to
+every rule against them and moves nothing else. On run r19's final layout
+that route took the markers with a routed-again net from 270 to 4 in about
+32 minutes, and the check runs again after it. No sign-off run has yet
+judged a layout made this way.
 
 The timing step runs again on its own result, on its own extracted
 parasitics and without further clock lifts, until setup and hold are met

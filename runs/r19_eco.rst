@@ -370,14 +370,43 @@ Each ran on run r19's layouts, on 8 threads, as a trial outside ``make``:
    wires, the second round's first pass took 9.6 minutes for its first
    iteration (1,248 markers, against 773 in 2.5 minutes as special
    wiring) and was stopped in its second.
-3. **Route the marked nets in the ECO's own database.** On the first
-   round's layout, the 391 nets of the check's markers lost their wires
-   and every other net its guides, and the detailed router ran on the
-   whole database: 3,678, 336, 267, 226, 223, 223, 223 and 223 markers in
-   eight iterations (10, 9 and then about 2 minutes each, 26 GB), stuck on
-   markers against wires without guides. It was stopped there, because the
-   run r19 ECO below needed the memory.
+3. **Route the marked nets in the ECO's own database.** The nets of the
+   check's markers lose their wires, the block is routed globally, every
+   net that keeps its wires loses its guides, and the detailed router runs
+   on the whole database, where every other wire is a regular wire. A
+   first trial on the first round's layout (391 nets) went 3,678, 336,
+   267, 226, 223, 223, 223 and 223 markers in eight iterations (10, 9 and
+   then about 2 minutes each, 26 GB) and was stopped there for memory
+   before it wrote its result. A second trial on the final layout of the
+   run below (the 270 markers of its second round's check, 420 nets
+   released, ``-droute_end_iter 5``) went 4,014, 363, 275, 231 and 231
+   markers in 30.5 minutes; the 231 that the router kept are all
+   ``Metal Spacing`` markers of two nets, none of them a released net,
+   181 between two nets of the base and 50 with a net of an earlier
+   round, most of them beside clock nets, which the router holds to their
+   non-default spacing. The router's check on its result reported 812
+   markers, of which 5 name a routed-again net (3 ``Corner Spacing``, 2
+   ``Lef58EolKeepOut``), against 1,125 and 270 before (counted from its
+   report by the same rule as the ECO's): the route cleared 267 of the 270
+   corner-spacing markers. This is now the ECO's last step after the
+   check (``flow/eco_marked.tcl``, ``ECO_MARKED_ITERATIONS``, 5).
 
+   The step then ran inside the ECO as a trial (the second timing round on
+   the first round's layout, ``ECO_MARKED_ITERATIONS=5``): the same 270
+   markers, 395 nets released (of a marker with a clock net only the
+   other), and the detailed route went 4,076, 368, 269, 230 and 230
+   markers in about 32 minutes. Its splice then stopped the ECO::
+
+     eco_hold: 7 nets to splice are not in .../eco_timing_2_held_2.marked.routed.def: s_axis_hist_tdata\[112\] ...
+
+   DEF escapes brackets inside a name but not on a port's bus bit, and the
+   splice had escaped every bracket of the names it looked for. It now
+   compares names without escapes. On the final layout of the run below,
+   with those 395 nets' wires replaced by the trial's (read by
+   ``read_def -floorplan_initialize`` from the fixed splice), no net was
+   left open and the router's check reported 843 markers, 4 of them with a
+   routed-again net (3 ``Corner Spacing``, 1 ``Lef58EolKeepOut``). The
+   step has not yet run through to the ECO's timing and a sign-off run.
 4. **Caps at the held shapes' ends in the scratch design.** Each end of a
    held M2 or M3 shape (wires, patches and via pads) got a rectangle of
    its net reaching 20 nm past the end and 2 nm past each side, so that
@@ -387,9 +416,12 @@ Each ran on run r19's layouts, on 8 threads, as a trial outside ``make``:
    cap bars a new wire from passing a held line end on the next track as
    well, which corner spacing allows. It was stopped there.
 
-None of these gives a clean layout in a time that suits an ECO, and the
-held-wire route's corner-spacing markers stay open in ``signoff/pending``
-(``routing`` and ``drc``).
+Attempts 1, 2 and 4 did not clear the markers in a time that suits an
+ECO. Attempt 3, in the ECO's own database with the held-wire route's
+result as the start, cleared all but 3 of 270 in half an hour. Until a
+sign-off run judges a layout made that way, the held-wire route's
+corner-spacing markers stay open in ``signoff/pending`` (``routing`` and
+``drc``).
 
 Two timing rounds in ``make eco``, and sign-off (commit 896c73c)
 ----------------------------------------------------------------

@@ -93,12 +93,17 @@ layout `runs/r19_final.png`):
   scratch route takes held wires as special wiring and does not hold new
   patches to corner spacing against them. The ECO runs the router's own
   check after each round and reports them (230 after round 1, 270 after
-  round 2). Four attempts did not clear them in a time that suits an ECO:
-  routing the marked nets again (291 to 255 markers), held wires as
-  regular or fixed wires in the scratch design (9.5 minutes an iteration,
-  then DRT-1231), the marked nets routed in the ECO's own database (stuck
-  at 223 markers), and caps at held line ends (1,209 markers after four
-  iterations). Both rows are in `signoff/pending`.
+  round 2). Of four remedies tried, three did not clear them in a time
+  that suits an ECO: routing the marked nets again in held-wire passes
+  (291 to 255 markers), held wires as regular or fixed wires in the
+  scratch design (9.5 minutes an iteration, then DRT-1231), and caps at
+  held line ends (1,209 markers after four iterations). The fourth, the
+  marked nets routed in the ECO's own database with every other wire
+  regular (`flow/eco_marked.tcl`, now the ECO's last step,
+  `ECO_MARKED_ITERATIONS=5`), took the final layout's 270 markers to 4 in
+  about 32 minutes, by the router's own check. It has not yet run through
+  a whole `make eco` and a sign-off run, so both rows stay in
+  `signoff/pending`.
 - No `make signoff` from an empty build folder has run at the head.
 
 ## RTL freeze and outline

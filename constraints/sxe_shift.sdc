@@ -32,8 +32,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 
-# Shift is selected for the whole test: every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is 1 for the whole test on the tester, but it is not held by case
+# analysis here: OpenSTA passes no clock edge through a clock gate whose SE is
+# held at 1, which would leave every gated flop untimed. With scan_en free,
+# each flop behind a gate has its clock, and both its D and its SI paths are
+# timed at the shift period.
 
 # Port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
@@ -61,7 +64,7 @@ proc set_port_budget {clock budget ports} {
 }
 
 # Scan chain ends
-set_port_budget $core_clock 2000 {scan_in[*] scan_out[*]}
+set_port_budget $core_clock 2000 {scan_en scan_in[*] scan_out[*]}
 
 # Functional ports are held by the tester during shift. They keep a loose
 # budget so that every input and output has a reference clock.

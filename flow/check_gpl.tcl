@@ -39,22 +39,16 @@ foreach line [split $log "\n"] {
   }
 }
 
-# Look for endpoints and ports without constraints. In shift mode OpenSTA passes
-# no clock edge through a clock gate whose SE is held at 1, so registers behind
-# gates show as unclocked there. The shift report is printed and not judged.
+# Look for endpoints and ports without constraints, in either mode. The shift
+# constraints leave scan_en free, so every flop behind a clock gate has its
+# clock there too.
 estimate_parasitics -placement
 utl::teeStringBegin
-if {$mode eq "func"} {
-  check_setup -verbose
-} else {
-  check_setup
-}
+check_setup -verbose
 set log [string trim [utl::teeStringEnd]]
-if {$mode eq "func"} {
-  foreach line [split $log "\n"] {
-    if {[string trim $line] ne ""} {
-      fail "check_setup: $line"
-    }
+foreach line [split $log "\n"] {
+  if {[string trim $line] ne ""} {
+    fail "check_setup: $line"
   }
 }
 report_worst_slack -max

@@ -75,6 +75,8 @@ module sxe
   logic                                 left_ready;
   logic                                 left_loaded;
   logic                                 left_resync;
+  logic                                 left_frame_start;
+  logic                                 left_start_hit;
   logic                                 left_wr_en;
   logic [1:0]                           left_wr_bank;
   logic [ADDR_BITS-1:0]                 left_wr_addr;
@@ -82,6 +84,8 @@ module sxe
   logic                                 hist_ready;
   logic                                 hist_loaded;
   logic                                 hist_resync;
+  logic                                 hist_frame_start;
+  logic                                 hist_start_hit;
   logic                                 hist_wr_en;
   logic [1:0]                           hist_wr_bank;
   logic [ADDR_BITS-1:0]                 hist_wr_addr;
@@ -90,6 +94,8 @@ module sxe
   logic                                 field_ready;
   logic                                 field_loaded;
   logic                                 field_resync;
+  logic                                 field_frame_start;
+  logic                                 field_start_hit;
   logic                                 field_sram_ce;
   logic                                 field_sram_we;
   logic [ADDR_BITS-1:0]                 field_sram_addr;
@@ -175,6 +181,8 @@ module sxe
     .load_start (load_start),
     .loaded     (left_loaded),
     .resync     (left_resync),
+    .frame_start (left_frame_start),
+    .start_hit  (left_start_hit),
     .wr_en      (left_wr_en),
     .wr_bank    (left_wr_bank),
     .wr_addr    (left_wr_addr),
@@ -192,6 +200,8 @@ module sxe
     .load_start (load_start),
     .loaded     (hist_loaded),
     .resync     (hist_resync),
+    .frame_start (hist_frame_start),
+    .start_hit  (hist_start_hit),
     .wr_en      (hist_wr_en),
     .wr_bank    (hist_wr_bank),
     .wr_addr    (hist_wr_addr),
@@ -240,6 +250,8 @@ module sxe
     .load_start    (load_start),
     .loaded        (field_loaded),
     .resync        (field_resync),
+    .frame_start   (field_frame_start),
+    .start_hit     (field_start_hit),
     .process_start (process_start),
     .fraction      (fraction),
     .stall         (stall_field),
@@ -341,6 +353,7 @@ module sxe
   sxe_band_control u_band_control (
     .clk                 (clk),
     .reset               (reset),
+    .ctl_reset           (ctl_reset),
     .scan_en             (scan_en),
     .config_enable       (config_enable),
     .config_width_bands  (config_width_bands),
@@ -353,6 +366,12 @@ module sxe
     .left_resync         (left_resync),
     .hist_resync         (hist_resync),
     .field_resync        (field_resync),
+    .left_frame_start    (left_frame_start),
+    .hist_frame_start    (hist_frame_start),
+    .field_frame_start   (field_frame_start),
+    .left_start_hit      (left_start_hit),
+    .hist_start_hit      (hist_start_hit),
+    .field_start_hit     (field_start_hit),
     .process_done        (process_done),
     .load_start          (load_start),
     .process_start       (process_start),

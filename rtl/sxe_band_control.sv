@@ -5,6 +5,7 @@ module sxe_band_control
 (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     ctl_reset,
   input  logic                     scan_en,
   input  logic                     config_enable,
   input  logic [7:0]               config_width_bands,
@@ -17,6 +18,12 @@ module sxe_band_control
   input  logic                     left_resync,
   input  logic                     hist_resync,
   input  logic                     field_resync,
+  input  logic                     left_frame_start,
+  input  logic                     hist_frame_start,
+  input  logic                     field_frame_start,
+  output logic                     left_start_hit,
+  output logic                     hist_start_hit,
+  output logic                     field_start_hit,
   input  logic                     process_done,
   output logic                     load_start,
   output logic                     process_start,
@@ -119,6 +126,105 @@ module sxe_band_control
   end
 
   assign band_first = (column == '0) & (row == '0);
+
+  // Frame-start record. Each stream counts the beats with tuser that it has
+  // taken or discarded, modulo 16, and the counts survive a core reset alone.
+  // In running order the three counts differ by at most one: the load phase
+  // of a frame's first band starts only when every stream holds the previous
+  // band. While rst_n is low the target becomes the frame after the latest
+  // frame start that any stream has taken, so that streams that were ahead
+  // or behind, or still realigning, all start on one frame whose first beat
+  // none of them has passed. Both resets together clear the counts, and
+  // each stream then starts on its next frame start.
+  localparam int START_BITS = 4;
+
+  logic                  clear_starts;
+  logic [START_BITS-1:0] left_starts;
+  logic [START_BITS-1:0] hist_starts;
+  logic [START_BITS-1:0] field_starts;
+  logic [START_BITS-1:0] latest_lh;
+  logic [START_BITS-1:0] latest;
+  logic [START_BITS-1:0] target;
+  logic                  left_start_clk;
+  logic                  hist_start_clk;
+  logic                  field_start_clk;
+  logic                  target_clk;
+
+  // a is at or after b when b lies less than half the count range behind it
+  function automatic logic at_or_after(logic [START_BITS-1:0] a, logic [START_BITS-1:0] b);
+    logic [START_BITS-1:0] ahead;
+    ahead = a - b;
+    return ~ahead[START_BITS-1];
+  endfunction
+
+  assign clear_starts = reset & ctl_reset;
+  assign latest_lh = at_or_after(left_starts, hist_starts) ? left_starts : hist_starts;
+  assign latest = at_or_after(latest_lh, field_starts) ? latest_lh : field_starts;
+
+  sxe_clock_gate u_left_start_gate (
+    .clk         (clk),
+    .enable      (left_frame_start | reset),
+    .test_enable (scan_en),
+    .gated_clk   (left_start_clk)
+  );
+
+  sxe_clock_gate u_hist_start_gate (
+    .clk         (clk),
+    .enable      (hist_frame_start | reset),
+    .test_enable (scan_en),
+    .gated_clk   (hist_start_clk)
+  );
+
+  sxe_clock_gate u_field_start_gate (
+    .clk         (clk),
+    .enable      (field_frame_start | reset),
+    .test_enable (scan_en),
+    .gated_clk   (field_start_clk)
+  );
+
+  sxe_clock_gate u_target_gate (
+    .clk         (clk),
+    .enable      (reset),
+    .test_enable (scan_en),
+    .gated_clk   (target_clk)
+  );
+
+  always_ff @(posedge left_start_clk) begin
+    if (clear_starts) begin
+      left_starts <= '0;
+    end else if (left_frame_start) begin
+      left_starts <= left_starts + START_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge hist_start_clk) begin
+    if (clear_starts) begin
+      hist_starts <= '0;
+    end else if (hist_frame_start) begin
+      hist_starts <= hist_starts + START_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge field_start_clk) begin
+    if (clear_starts) begin
+      field_starts <= '0;
+    end else if (field_frame_start) begin
+      field_starts <= field_starts + START_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge target_clk) begin
+    if (clear_starts) begin
+      target <= START_BITS'(1);
+    end else begin
+      target <= latest + START_BITS'(1);
+    end
+  end
+
+  // The next beat with tuser on a stream is the agreed frame start
+  assign left_start_hit = left_starts + START_BITS'(1) == target;
+  assign hist_start_hit = hist_starts + START_BITS'(1) == target;
+  assign field_start_hit = field_starts + START_BITS'(1) == target;
 
   // Status bits
   assign status = {running, left_resync | hist_resync | field_resync, processing, loading};

@@ -13,6 +13,8 @@ module sxe_field_load
   input  logic                          load_start,
   output logic                          loaded,
   output logic                          resync,
+  output logic                          frame_start,
+  input  logic                          start_hit,
   output logic                          write_enable,
   output logic [ADDR_BITS-1:0]          write_address,
   output logic [TILE_BITS-1:0]          write_data,
@@ -53,13 +55,15 @@ module sxe_field_load
     beat_data <= s_tdata;
   end
 
-  // Discard beats until a frame start after reset
-  assign keep = beat_valid & (~resync | beat_user);
+  // Discard beats after reset until the first beat of the frame that the
+  // three streams agree on
+  assign frame_start = beat_valid & beat_user;
+  assign keep = beat_valid & (~resync | (beat_user & start_hit));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       resync <= 1'b1;
-    end else if (beat_valid & beat_user) begin
+    end else if (frame_start & start_hit) begin
       resync <= 1'b0;
     end
   end

@@ -13,6 +13,8 @@ module sxe_stream_in
   input  logic                   load_start,
   output logic                   loaded,
   output logic                   resync,
+  output logic                   frame_start,
+  input  logic                   start_hit,
   output logic                   wr_en,
   output logic [1:0]             wr_bank,
   output logic [ADDR_BITS-1:0]   wr_addr,
@@ -39,9 +41,11 @@ module sxe_stream_in
   logic                  beat_clk;
   logic                  count_clk;
 
-  // Decide what the beat on the pins does
+  // Decide what the beat on the pins does. While realigning, only the first
+  // beat of the frame that the three streams agree on is kept.
   assign transfer = s_tvalid & ready_q;
-  assign keep = transfer & (~resync | s_tuser);
+  assign frame_start = transfer & s_tuser;
+  assign keep = transfer & (~resync | (s_tuser & start_hit));
   assign loading_now = loading | load_start;
   assign write_beat = (keep & loading_now) | (held & load_start);
   assign last_beat = keep & loading & (&taken);

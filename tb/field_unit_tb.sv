@@ -61,6 +61,8 @@ module field_unit_tb;
     .load_start    (load_start),
     .loaded        (loaded),
     .resync        (resync),
+    .frame_start   (),
+    .start_hit     (1'b1),
     .process_start (process_start),
     .fraction      (fraction),
     .stall         (stall),

@@ -132,9 +132,12 @@ are named by their ``+test`` argument.
        run on, leaves both strips rotated by different offsets for every
        later frame.
      - serious
-     - After a core reset each input stream discards beats until one with
-       ``tuser`` set, and counts from there.
-     - ``reset_core`` with sources that continue through the reset
+     - After a core reset the three input streams realign on the frame that
+       follows the latest frame start that any of them had taken, from
+       counts of frame starts that survive ``rst_n`` alone. Each stream
+       discards beats until that frame's first beat, and counts from there.
+     - ``reset_core``, ``reset_behind``, ``reset_twice`` and ``reset_hold``,
+       with sources that run on through the resets
    * - 16
      - ``ctl_clk`` arrives 40 ps after ``clk``, and a hold-critical path from
        a counter into a ``ctl_clk`` register fails on silicon though block

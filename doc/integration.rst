@@ -177,8 +177,11 @@ transfer during a reset.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - Clears the pipeline and the streams, and keeps the configuration. The
-       input streams realign at the next frame start that your sources mark
-       with ``tuser``.
+       three input streams realign on the first frame whose first beat
+       (marked with ``tuser``) none of them had taken. Your sources may run
+       on through ``rst_n`` alone from any point. If they restart at a frame
+       start instead, assert ``ctl_rst_n`` with ``rst_n``, which makes each
+       stream start on its next frame start.
    * - ``ctl_rst_n``
      - 4 ``ctl_clk`` cycles
      - Returns the registers to their defaults. The engine stops after the
@@ -368,7 +371,9 @@ out:
 * power, both dynamic and leakage, and the supply pins,
 * the paths between the block's own registers, which the block's sign-off
   covers,
-* scan shift mode, which the shift constraints and the netlist cover.
+* scan shift mode. The block's sign-off times shift mode on the flat layout
+  with the shift constraints, which leave ``scan_en`` free so that every
+  flop behind a clock gate is timed.
 
 Because every port is registered beside its pin, no arc of these models
 passes through an SRAM macro.

@@ -113,9 +113,23 @@ Input streams
 
 ``tready`` of an input stream is high in the load phase until the stream has
 taken its band's beats (1,024 frame beats or 136 field beats). It may also be
-low for single cycles inside the load phase. After a core reset each input
-stream is ready and discards beats until one with ``tuser`` set, which becomes
-beat 0 of the frame's first band. Input ``tlast`` is not read.
+low for single cycles inside the load phase. Input ``tlast`` is not read.
+
+After a core reset the three streams realign on one frame, the first frame
+whose first beat none of them had taken before the reset. Each stream
+discards beats until the first beat of that frame, which becomes beat 0 of
+the frame's first band. The left-eye and history streams are ready from the
+third cycle in which ``rst_n`` is high, in the load phase or not, until they
+take that beat. Outside the load phase they then hold it and stay not ready
+until the load phase starts. The field stream is ready only in the load
+phase, and discards there. Sources may run on through the reset from any
+point of their frames, and a source may stall for any time, so long as the
+streams do not drift 8 or more frame starts apart (which takes several core
+resets while one source sends nothing). When both resets assert together the
+engine forgets which frame starts each stream has taken, so each stream
+starts on its next beat with ``tuser``: the sources must then restart at a
+frame start, or run on from a point at which every stream has taken the
+same frames' first beats.
 
 Output streams
 ~~~~~~~~~~~~~~
@@ -167,10 +181,13 @@ selects the bytes written.
    * - 0x010
      - ``STATUS``
      - RO
-     - 0x0000_0000
-     - bit 0 ``LOADING``, bit 1 ``PROCESSING``, bit 2 ``RESYNC`` (an input
-       stream is discarding beats after a core reset), bit 3 ``RUNNING``
-       (the working copy of ``ENABLE``)
+     - 0 while ``rst_n`` is low, 0x0000_0004 after it
+     - bit 0 ``LOADING`` (the load phase), bit 1 ``PROCESSING`` (the process
+       phase, from the cycle after every stream holds its band until the
+       band's last item has issued its reads), bit 2 ``RESYNC`` (set from
+       the end of ``rst_n`` until every input stream has taken the first
+       beat of the frame that they realign on), bit 3 ``RUNNING`` (the
+       working copy of ``ENABLE``)
    * - 0x014
      - ``BUILD``
      - RO
@@ -235,6 +252,9 @@ Where requests meet
        write happens during processing, so both read the same data.
    * - Write and read of one register accepted in the same cycle
      - the read returns the value before the write
+   * - Read of a register accepted after a write to it was accepted, before
+       ``BVALID``
+     - the read returns the written value
    * - Configuration write during a frame
      - takes effect from the next frame
    * - Counter read in the cycle that the counter changes
@@ -242,10 +262,12 @@ Where requests meet
    * - Input beat offered in the cycle that ``rst_n`` asserts
      - not taken, since ``tready`` is low
    * - Input beat offered in the first cycle after ``rst_n`` ends
-     - not taken in that cycle if ``tready`` is low. It is taken in a later
-       cycle and discarded unless it carries ``tuser``.
+     - not taken in that cycle, since ``tready`` is still low. A frame
+       stream takes it in a later cycle, and discards it unless it is the
+       first beat of the frame that the streams realign on.
    * - Output beat pending when ``rst_n`` asserts
-     - ``tvalid`` falls in the next cycle and the beat is lost
+     - taken in that cycle if ``tready`` is high. Otherwise ``tvalid`` falls
+       in the next cycle and the beat is lost.
    * - AXI4-Lite request while ``ctl_rst_n`` is low
      - not accepted, since the ready outputs are low
    * - AXI4-Lite request in the first cycle after ``ctl_rst_n`` ends

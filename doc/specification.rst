@@ -14,7 +14,8 @@ The frame is processed in bands of 16 rows by 256 pixels. For every band the
 engine first loads the band's left-eye pixels, the matching band of the
 previous right-eye output (the history) and the band's field tiles, and then
 processes the band, producing the band's pixels for both eyes on two output
-streams. Inputs are accepted only in the load phase.
+streams. Inputs are accepted in the load phase, and after a core reset also
+while the frame streams realign.
 
 This document is the specification from which the RTL, the reference model
 and the testbench are written. Port and register details are in the
@@ -38,7 +39,13 @@ Terms and formats
    * - Field tile
      - 34 bits: motion x in bits 11:0 and motion y in bits 23:12 (signed
        12-bit, 4 fraction bits), disparity in bits 33:24 (unsigned 10-bit,
-       4 fraction bits). Motion and disparity are in pixels.
+       4 fraction bits). Motion and disparity are in pixels. Disparity is
+       the right-eye position of a scene point minus its left-eye position,
+       so the right-eye pixel at ``x`` shows the left frame's content at
+       ``x - d``. This is the opposite sign of the usual disparity of
+       parallel views (left-eye position minus right-eye position), and a
+       field in that convention inverts depth and puts the band-exit
+       fallback on the wrong edge.
    * - Field beat
      - one tile in bits 33:0, bits 63:34 ignored
    * - Band
@@ -216,11 +223,54 @@ Throughput and latency
 
 A full-load band at ``LANES`` = 3 takes 1,024 load cycles and 2,752 process
 cycles (86 groups of two items in each of 16 rows) for 8,192 output pixels,
-2.17 pixels a cycle before bubbles and stalls. At four lanes the process
-phase is 2,048 cycles. The field unit leaves 3 cycles without an item at the
-start of each row but the first while it loads the row's tile window. The engine must sustain at
-least 1.6 output pixels a cycle on the reference workload of the testbench,
-which covers 2,560 by 2,560 pixels an eye at 120 Hz (1.48 pixels a cycle).
+2.17 pixels a cycle before hand-over, bubbles and stalls. At four lanes the
+process phase is 2,048 item cycles.
+
+With sources that are always valid, the load phase lasts 1,027 cycles: the
+first beats are taken in its second cycle, and the process phase starts 2
+cycles after the last beat, once it is written. The process phase then lasts
+its item cycles, its stall cycles and 53 cycles without an item: 5 from its
+start to the first item, 3 at the start of each row but the first (45) while
+the field unit loads the row's tile window, and 3 from the last item until
+its reads have issued. The next band's load phase starts in the following
+cycle, so a band without stalls takes 3,832 cycles. A stall can fall in one
+of the cycles without an item, and the two then count once, so a band with
+stalls can take fewer cycles than the sum. The second band of the
+testbench's ``conflicts`` case took 4,013 process cycles: 2,752 items, 1,216
+stall cycles and 45 cycles with neither an item nor the stall.
+
+The engine must sustain at least 1.6 output pixels a cycle on the reference
+workload of the testbench (``workload``), which covers 2,560 by 2,560 pixels
+an eye at 120 Hz (1.48 pixels a cycle). It is built by the case generator of
+the reference model from these values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Frame
+     - 2 by 2 bands (512 by 32 pixels), one frame
+   * - ``f``, ``T``
+     - 128 (0.5), 32 (2 pixels)
+   * - Disparity
+     - 2 + 0.025 ``x`` + 0.2 ``y`` pixels at each tile centre (``x``,
+       ``y`` in pixels), with two nearer objects over the full height:
+       tile columns 10 to 17 at 12 pixels and tile columns 32 to 46 at 40
+       pixels
+   * - Motion
+     - ``mx`` = 3 + sin(``x`` / 90) pixels and ``my`` = 0, plus 1 and 0.5
+       pixels on the first object and -1 and 0 on the second
+   * - Left frame and history
+     - smooth 10-bit textures of stripes and blobs with saturated patches
+       and noise of 12 codes RMS. The history is an unrelated texture moved
+       5 pixels left.
+   * - Result
+     - 8.98% of the output pixels occluded, no bank conflict at ``LANES`` =
+       3
+   * - Sources and sinks
+     - always valid and always ready
 
 With the sinks ready and no bank conflict, the first output beat of a band is
 valid no more than 22 cycles after the cycle in which the last input beat of
@@ -320,7 +370,8 @@ Units and pipeline
    * - ``sxe_counters``
      - band, stall, conflict and occluded-pixel counters on ``clk``
    * - ``sxe_band_control``
-     - phases, frame position, the working copy of the configuration
+     - phases, frame position, the working copy of the configuration, the
+       count of frame starts on each input stream
    * - ``sxe_stream_in`` (two)
      - left-eye and history beats into their strips, bank and address from
        the beat count, realignment after reset
@@ -425,16 +476,36 @@ of its domain is low at the port.
      - 8 ``clk`` cycles
      - Clears the pipeline, the phases, the output streams, the counters
        and the working copy of the configuration. A band in flight is lost.
-       The configuration registers keep their values. Each input stream
-       then accepts and discards beats until a beat with ``tuser`` set,
-       which becomes beat 0 of the first band, so sources that run on
-       through the reset are realigned at their next frame.
+       The configuration registers keep their values. The three input
+       streams then realign on one frame (below).
    * - ``ctl_rst_n``
      - 4 ``ctl_clk`` cycles
      - Returns the registers to their defaults and drops any AXI4-Lite
        transaction in progress without a response. The engine completes
        the frame in flight with its working copy, and then waits at the
        frame boundary, because the default ``ENABLE`` is 0.
+
+Each input stream counts the beats with ``tuser`` that it takes or discards,
+modulo 16, and the counts survive ``rst_n`` alone. In running order the three
+counts differ by one at most, because the load phase of a frame's first band
+starts only when every stream holds the band before it. After ``rst_n`` the
+streams realign on the frame that follows the latest frame start that any of
+them has taken. Each stream discards beats until the first beat of that
+frame, which becomes beat 0 of the frame's first band. A stream that was
+behind, such as one whose source had not yet sent the loading frame's first
+beat, therefore discards one frame more than the others, and a reset that
+comes while the streams still realign moves the frame on only past the frame
+starts that some stream has already taken. The streams realign correctly as
+long as they are fewer than 8 frame starts apart, which only several resets
+while one source sends nothing can exceed.
+
+Sources may therefore run on through ``rst_n`` alone from any point of their
+frames. A source that restarts at a frame start during ``rst_n`` alone is
+realigned correctly only if every stream had taken the same frames' first
+beats before the reset, because a restarted frame cannot be told from the
+next one. Both resets together clear the counts, and each stream then starts
+on its next beat with ``tuser``. Use both resets when the sources restart,
+as at power-up.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +519,13 @@ of its domain is low at the port.
      - ``scan_en`` = 0
    * - ``shift``
      - ``clk`` and ``ctl_clk`` 10 ns, in phase from the tester
-     - ``scan_en`` = 1
+     - nothing
+
+In shift mode ``scan_en`` is 1 on the tester, but the constraints leave it
+free. The timer passes no clock through a clock gate whose test enable is
+held at 1, so a case value would leave every flop behind a gate untimed.
+With ``scan_en`` free, both the functional and the scan input of every flop
+are timed at the shift period.
 
 Scan
 ----
@@ -558,6 +635,14 @@ with that reason:
   pair the three ``request_flag`` registers with the RTL, because synthesis
   had renamed the registers that feed them. The function and the flop count
   are unchanged, and the outline above is the same from the new netlist.
+* Commit b391c4a realigns the three input streams on one frame after a core
+  reset. Before it, each stream ended its realignment on its own next beat
+  with ``tuser``, so a stream whose source had not yet sent the loading
+  frame's first beat started one frame behind the others, as did streams
+  after two resets within one frame time. The testbench's ``reset_behind``
+  and ``reset_twice`` fail on the RTL before the change. Band control gains
+  three 4-bit counts of frame starts and a 4-bit target, and the outline
+  above is kept.
 
 Placement
 ~~~~~~~~~

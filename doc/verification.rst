@@ -52,8 +52,9 @@ regenerates every case and compares it with the committed files.
 Testbench runs
 --------------
 
-Every run ends with ``BENCH PASS`` on the RTL at three lanes, in 37 s
-together under ``signoff``.
+Every run ends with ``BENCH PASS`` on the RTL at three lanes. Under
+``signoff`` the twelve runs take 6 s together, and the bench check 71 s with
+its build.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +82,28 @@ together under ``signoff``.
      - the review's cases 1 and 7, pixel by pixel
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic at its minimum length, sources that run
-       on through it, realignment at the next ``tuser``
+       on through it, realignment on the next frame
+   * - ``reset_behind``
+     - ``rst_n`` in the load of a band of one-band frames, after the left
+       and history inputs have taken its first four beats and the field
+       input none, and later after the left input alone has. All three
+       inputs start on the next band, and three and then two bands are
+       checked after the resets.
+   * - ``reset_twice``
+     - ``rst_n`` during band 1 of a frame of three bands, and again once the
+       field input has taken ten beats of the next frame while left and
+       history still discard. All three inputs start on the frame after
+       that one, and two frames are checked.
+   * - ``reset_hold``
+     - both resets together in mid-load, and later ``rst_n`` alone in
+       mid-load with ``ENABLE`` cleared. Left and history hold the next
+       frame's first beat with ``tready`` low until ``ENABLE`` is set, and
+       two bands are checked after each reset.
+   * - ``reset_edge``
+     - a second ``rst_n`` that falls in the cycle in which the left input
+       first offers the next frame's first beat, with ``tready`` already
+       low. That beat is not taken, and all three inputs start on the frame
+       after it.
    * - ``reset_ctl``
      - ``ctl_rst_n`` alone in mid-traffic, an access in the first cycle after
        it, the frame in flight completes
@@ -90,6 +112,14 @@ together under ``signoff``.
        ``ctl_clk`` cycle
    * - ``config``
      - a configuration write during a frame applies from the next frame
+
+``signoff`` takes twelve runs at most, so ``reset_core``, ``reset_behind``,
+``reset_twice``, ``reset_hold`` and ``reset_edge`` share one run
+(``+test=reset_core,reset_behind,reset_twice,reset_hold,reset_edge``). Each test of the
+list starts from both resets at their minimum lengths, and each can still be
+run alone. ``reset_twice`` runs the workload case in frames of three bands.
+The case's expected beats still hold, because a band's output depends only on
+its own inputs, fraction and threshold.
 
 The bench was seen to fail on 13 faults injected at the design's ports in a
 wrapper kept outside the repository, among them a flipped data bit, a lost
@@ -105,15 +135,18 @@ Coverage and mutants
 --------------------
 
 ``signoff`` measures line and branch coverage over the bench runs and draws
-mutants from the RTL. Both pass their bars at three lanes. Two mutants
-survive, and no test can catch either, because each removes a reset that
-changes no output:
+mutants from the RTL. Both pass their bars at three lanes. One mutant
+survives, the loss of the reset term in the clock-gate enable of one output
+FIFO entry. No test can catch it, because the entry is data, and the FIFO's
+pointers, which are reset, decide whether it is read.
 
-* The reset of the beat counter in ``sxe_stream_in`` (``taken``). Every
-  band's ``load_start`` reloads the counter before it is read.
-* The reset term in the clock-gate enable of one output FIFO entry. The
-  entry is data, and the FIFO's pointers, which are reset, decide whether it
-  is read.
+The mutant that removes the reset of the beat counter in ``sxe_stream_in``
+(``taken``) is caught by ``reset_hold``. A frame input that finds its
+``tuser`` beat outside the load phase after a core reset keeps the beat in
+its port register, with the index read from ``taken`` before any
+``load_start``. Without the reset, that index is the count reached in the
+band that the reset cut off, so the beat is written to the wrong word and
+word 0 keeps the old band's pixels.
 
 Four-state reset check
 ----------------------

@@ -139,6 +139,11 @@ module sxe_band_control
   localparam int START_BITS = 4;
 
   logic                  clear_starts;
+  logic                  left_start_q;
+  logic                  hist_start_q;
+  logic                  left_start_taken;
+  logic                  hist_start_taken;
+  logic                  field_start_taken;
   logic [START_BITS-1:0] left_starts;
   logic [START_BITS-1:0] hist_starts;
   logic [START_BITS-1:0] field_starts;
@@ -158,26 +163,46 @@ module sxe_band_control
   endfunction
 
   assign clear_starts = reset & ctl_reset;
+
+  // Count only beats that the port took. A frame stream sees a beat in the
+  // cycle that rst_n falls, and in the next, while its tready at the pin is
+  // already low. The internal reset that follows a real transfer is still
+  // low, so each frame start is counted one cycle late, when the reset flop
+  // shows whether rst_n was high. The field stream's start comes from its
+  // capture register and is a cycle late already.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      left_start_q <= 1'b0;
+      hist_start_q <= 1'b0;
+    end else begin
+      left_start_q <= left_frame_start;
+      hist_start_q <= hist_frame_start;
+    end
+  end
+
+  assign left_start_taken = left_start_q & ~reset;
+  assign hist_start_taken = hist_start_q & ~reset;
+  assign field_start_taken = field_frame_start & ~reset;
   assign latest_lh = at_or_after(left_starts, hist_starts) ? left_starts : hist_starts;
   assign latest = at_or_after(latest_lh, field_starts) ? latest_lh : field_starts;
 
   sxe_clock_gate u_left_start_gate (
     .clk         (clk),
-    .enable      (left_frame_start | reset),
+    .enable      (left_start_taken | reset),
     .test_enable (scan_en),
     .gated_clk   (left_start_clk)
   );
 
   sxe_clock_gate u_hist_start_gate (
     .clk         (clk),
-    .enable      (hist_frame_start | reset),
+    .enable      (hist_start_taken | reset),
     .test_enable (scan_en),
     .gated_clk   (hist_start_clk)
   );
 
   sxe_clock_gate u_field_start_gate (
     .clk         (clk),
-    .enable      (field_frame_start | reset),
+    .enable      (field_start_taken | reset),
     .test_enable (scan_en),
     .gated_clk   (field_start_clk)
   );
@@ -192,7 +217,7 @@ module sxe_band_control
   always_ff @(posedge left_start_clk) begin
     if (clear_starts) begin
       left_starts <= '0;
-    end else if (left_frame_start) begin
+    end else if (left_start_taken) begin
       left_starts <= left_starts + START_BITS'(1);
     end
   end
@@ -200,7 +225,7 @@ module sxe_band_control
   always_ff @(posedge hist_start_clk) begin
     if (clear_starts) begin
       hist_starts <= '0;
-    end else if (hist_frame_start) begin
+    end else if (hist_start_taken) begin
       hist_starts <= hist_starts + START_BITS'(1);
     end
   end
@@ -208,7 +233,7 @@ module sxe_band_control
   always_ff @(posedge field_start_clk) begin
     if (clear_starts) begin
       field_starts <= '0;
-    end else if (field_frame_start) begin
+    end else if (field_start_taken) begin
       field_starts <= field_starts + START_BITS'(1);
     end
   end

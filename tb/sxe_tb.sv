@@ -715,6 +715,28 @@ module sxe_tb;
     $display("cycle %0d: resets released", cycle);
   endtask
 
+  // Stop the sources and reset the block and the bench for the next test of a run
+  task automatic restart_bench();
+    ctl_drive();
+    rst_n = 0;
+    ctl_rst_n = 0;
+    restart_sources(SOURCE_OFF);
+    repeat (4) begin
+      ctl_drive();
+    end
+    rst_n = 1;
+    ctl_rst_n = 1;
+    u_left_source.clear();
+    u_hist_source.clear();
+    u_field_source.clear();
+    u_left_sink.clear();
+    u_right_sink.clear();
+    wait_cycles(2);
+    u_left_sink.align(0);
+    u_right_sink.align(0);
+    $display("cycle %0d: resets released", cycle);
+  endtask
+
   // Run one case at full load and check outputs and counters
   task automatic run_case(string name, bit exact_stalls, int timeout);
     load_case(name);
@@ -1412,7 +1434,288 @@ module sxe_tb;
     expect_register(BAND_COUNT, 1, "BAND_COUNT after the frame");
   endtask
 
+  // Run the loaded case's bands in frames of another size
+  task automatic set_frame_bands(int bands);
+    frame_bands = bands;
+    u_left_source.frame_bands = bands;
+    u_hist_source.frame_bands = bands;
+    u_field_source.frame_bands = bands;
+    u_left_sink.frame_bands = bands;
+    u_right_sink.frame_bands = bands;
+  endtask
+
+  // Point both outputs at the first beat of an absolute band
+  task automatic expect_outputs_from(longint band);
+    wait_cycles(2);
+    u_left_sink.align(band * BAND_BEATS);
+    u_right_sink.align(band * BAND_BEATS);
+    $display("cycle %0d: outputs expected from band %0d", cycle, band);
+  endtask
+
+  task automatic wait_field_beats(longint field_beats, int timeout, string what);
+    longint start;
+    start = cycle;
+    while (u_field_source.accepted < field_beats) begin
+      if (cycle - start > timeout) begin
+        finish_fail($sformatf("%s: field input stopped at beat %0d of %0d", what, u_field_source.accepted, field_beats));
+      end
+      next_sample();
+    end
+  endtask
+
+  // Assert rst_n and ctl_rst_n on one edge, each for its minimum length
+  task automatic reset_together();
+    ctl_drive();
+    rst_n = 0;
+    ctl_rst_n = 0;
+    repeat (4) begin
+      ctl_drive();
+    end
+    rst_n = 1;
+    ctl_rst_n = 1;
+  endtask
+
+  // Wait until both frame inputs hold the first beat of a band with tready low
+  task automatic wait_frame_hold(longint band, int timeout, string what);
+    longint start;
+    longint left_taken;
+    longint hist_taken;
+    longint field_taken;
+    start = cycle;
+    while (u_left_source.last_tuser_beat < band * BAND_BEATS || u_hist_source.last_tuser_beat < band * BAND_BEATS) begin
+      if (cycle - start > timeout) begin
+        finish_fail($sformatf("%s: frame inputs never took the first beat of band %0d", what, band));
+      end
+      next_sample();
+    end
+    left_taken = u_left_source.accepted;
+    hist_taken = u_hist_source.accepted;
+    field_taken = u_field_source.accepted;
+    repeat (64) begin
+      next_sample();
+      if (s_axis_left_tready || s_axis_hist_tready || s_axis_field_tready) begin
+        error($sformatf("%s: an input is ready with ENABLE clear after taking band %0d's first beat", what, band));
+      end
+    end
+    if (u_left_source.accepted != left_taken || u_hist_source.accepted != hist_taken || u_field_source.accepted != field_taken) begin
+      error($sformatf("%s: inputs took beats while the first beat of band %0d was held", what, band));
+    end
+    if (u_left_source.last_tuser_beat != band * BAND_BEATS || u_hist_source.last_tuser_beat != band * BAND_BEATS) begin
+      error($sformatf("%s: frame inputs passed the first beat of band %0d", what, band));
+    end
+    expect_register(STATUS, RESYNC, $sformatf("%s: STATUS while band %0d's first beat is held", what, band));
+    $display("cycle %0d: %s: left and history hold the first beat of band %0d, no input ready for 64 cycles (left %0d, history %0d, field %0d beats taken)",
+             cycle, what, band, left_taken, hist_taken, field_taken);
+  endtask
+
+  // Core reset while the field input is one band behind the frame inputs, then
+  // while the left input alone is one band ahead
+  task automatic test_reset_behind();
+    longint band_two;
+    longint band_six;
+    load_case("frames");
+    configure_frame(0, 1);
+    expect_beats(9 * BAND_BEATS);
+    start_sources(6, 1);
+    u_field_source.band_limit = 2;
+    wait_frame_start(0, 2000);
+    write_frame_values(1);
+
+    // Band 2 is lost in the reset, so give it the values of band 3, the case's frame 0
+    wait_frame_start(1, 8000);
+    write_frame_values(0);
+
+    // Reset once left and history have taken beats 0 to 3 of band 2
+    band_two = 2 * BAND_BEATS;
+    wait_input_beats(band_two + 4, 8000, "reset_behind band 2");
+    if (u_hist_source.accepted != band_two + 4 || u_left_source.last_tuser_beat != band_two
+        || u_hist_source.last_tuser_beat != band_two) begin
+      error($sformatf("history input at beat %0d, tuser beats %0d and %0d, when left took beat 3 of band 2",
+                      u_hist_source.accepted, u_left_source.last_tuser_beat, u_hist_source.last_tuser_beat));
+    end
+    if (u_field_source.accepted != 2 * FIELD_BEATS || s_axis_field_tvalid) begin
+      error($sformatf("field input at beat %0d, tvalid %0b, before the reset", u_field_source.accepted, s_axis_field_tvalid));
+    end
+    $display("cycle %0d: left and history took beats 0 to 3 of band 2, field stopped after band 1 (%0d beats); rst_n asserted",
+             cycle, u_field_source.accepted);
+    core_reset(8);
+
+    // Release the field input at band 2's first beat
+    u_field_source.band_limit = 6;
+    $display("cycle %0d: rst_n released, field input offers band 2 from beat 0", cycle);
+    expect_outputs_from(3);
+
+    // Bands 3 to 5, each with its own values
+    wait_frame_start(3, 4000);
+    $display("cycle %0d: left input took band 3's first beat, field input at beat %0d", cycle, u_field_source.accepted);
+    write_frame_values(1);
+    wait_frame_start(4, 8000);
+    write_frame_values(2);
+
+    // Band 6 is lost in the next reset, so give it the values of band 7, the case's frame 1
+    wait_frame_start(5, 8000);
+    write_frame_values(1);
+    wait_outputs(6 * BAND_BEATS, 12000, "reset_behind bands 3 to 5");
+    drain(200);
+    if (u_left_source.accepted != 6 * BAND_BEATS || u_hist_source.accepted != 6 * BAND_BEATS
+        || u_field_source.accepted != 6 * FIELD_BEATS) begin
+      error($sformatf("inputs took left %0d, history %0d, field %0d beats, expected up to the end of band 5",
+                      u_left_source.accepted, u_hist_source.accepted, u_field_source.accepted));
+    end
+    expect_register(BAND_COUNT, 3, "BAND_COUNT after bands 3 to 5");
+    $display("cycle %0d: bands 3 to 5 checked on both outputs", cycle);
+
+    // Release the left input alone into band 6 and reset after four beats
+    band_six = 6 * BAND_BEATS;
+    u_left_source.band_limit = 9;
+    wait_input_beats(band_six + 4, 4000, "reset_behind band 6");
+    if (u_hist_source.accepted != band_six || u_field_source.accepted != 6 * FIELD_BEATS) begin
+      error($sformatf("history at beat %0d, field at beat %0d when left took beat 3 of band 6",
+                      u_hist_source.accepted, u_field_source.accepted));
+    end
+    $display("cycle %0d: left took beats 0 to 3 of band 6, history and field stopped after band 5; rst_n asserted", cycle);
+    core_reset(8);
+    u_hist_source.band_limit = 9;
+    u_field_source.band_limit = 9;
+    $display("cycle %0d: rst_n released, history and field inputs offer band 6 from beat 0", cycle);
+    expect_outputs_from(7);
+
+    // Bands 7 and 8
+    wait_frame_start(7, 4000);
+    write_frame_values(2);
+    wait_outputs(9 * BAND_BEATS, 12000, "reset_behind bands 7 and 8");
+    drain(200);
+    expect_register(BAND_COUNT, 2, "BAND_COUNT after bands 7 and 8");
+    $display("cycle %0d: bands 7 and 8 checked on both outputs", cycle);
+  endtask
+
+  // Two core resets, the second while the field input has started the next frame alone
+  task automatic test_reset_twice();
+    // The workload case runs in frames of three bands. A band's output depends only on its
+    // own inputs, fraction and threshold, so the case's expected beats hold in any frame.
+    load_case("workload");
+    set_frame_bands(3);
+    axil_write(FRAME_SIZE, 32'h0001_0003);
+    write_frame_values(0);
+    axil_write(CTRL, 32'h1);
+    $display("cycle %0d: frames of 3 bands, source band b repeats case band b mod %0d", cycle, case_bands);
+    expect_beats(12 * BAND_BEATS);
+    start_sources(12, 1);
+
+    // First reset in the middle of band 1's load
+    wait_input_beats(BAND_BEATS + 400, 8000, "reset_twice band 1");
+    if (u_field_source.accepted != 2 * FIELD_BEATS) begin
+      error($sformatf("field input at beat %0d, expected the end of band 1", u_field_source.accepted));
+    end
+    $display("cycle %0d: first rst_n while band 1 loads, left beat %0d, field beat %0d",
+             cycle, u_left_source.next_beat, u_field_source.next_beat);
+    core_reset(8);
+
+    // The field input finds frame 1 after band 2's 136 beats, long before left and history
+    wait_field_beats(3 * FIELD_BEATS + 10, 4000, "reset_twice field");
+    if (u_field_source.last_tuser_beat != 3 * FIELD_BEATS || u_left_source.next_beat >= 3 * BAND_BEATS
+        || u_hist_source.next_beat >= 3 * BAND_BEATS) begin
+      error($sformatf("field tuser beat %0d, left beat %0d, history beat %0d at the second reset",
+                      u_field_source.last_tuser_beat, u_left_source.next_beat, u_hist_source.next_beat));
+    end
+    $display("cycle %0d: field took beats 0 to 9 of band 3 (frame 1) while left (beat %0d) and history (beat %0d) discard frame 0; second rst_n",
+             cycle, u_left_source.next_beat, u_hist_source.next_beat);
+    core_reset(8);
+    expect_outputs_from(6);
+
+    // Frames 2 and 3
+    wait_frame_start(2, 8000);
+    $display("cycle %0d: left input took frame 2's first beat, field input at beat %0d", cycle, u_field_source.accepted);
+    wait_outputs(12 * BAND_BEATS, 40000, "reset_twice frames 2 and 3");
+    drain(200);
+    expect_register(BAND_COUNT, 6, "BAND_COUNT after frames 2 and 3");
+    $display("cycle %0d: frames 2 and 3 checked on both outputs", cycle);
+  endtask
+
+  // Resets in mid-load with ENABLE clear after them, so each frame input holds its first beat
+  task automatic test_reset_hold();
+    load_case("frames");
+    configure_frame(0, 1);
+    expect_beats(7 * BAND_BEATS);
+    start_sources(7, 1);
+    wait_frame_start(0, 2000);
+    write_frame_values(1);
+
+    // Both resets in the middle of band 1's load
+    wait_input_beats(BAND_BEATS + 500, 8000, "reset_hold band 1");
+    $display("cycle %0d: rst_n and ctl_rst_n asserted together while band 1 loads, left beat %0d",
+             cycle, u_left_source.next_beat);
+    reset_together();
+    check_defaults("registers after both resets");
+    check_counters_zero("counters after both resets");
+    wait_frame_hold(2, 4000, "after both resets");
+
+    // Program band 2 and enable
+    expect_outputs_from(2);
+    axil_write(FRAME_SIZE, frame_size_word());
+    write_frame_values(2);
+    axil_write(CTRL, 32'h1);
+    $display("cycle %0d: ENABLE set", cycle);
+    wait_input_beats(2 * BAND_BEATS + 16, 4000, "reset_hold band 2");
+    write_frame_values(0);
+    wait_frame_start(3, 8000);
+    write_frame_values(1);
+    wait_outputs(4 * BAND_BEATS, 12000, "reset_hold bands 2 and 3");
+    $display("cycle %0d: bands 2 and 3 checked after both resets", cycle);
+
+    // Clear ENABLE once band 4 loads, then rst_n alone in the middle of that load
+    wait_input_beats(4 * BAND_BEATS + 64, 4000, "reset_hold band 4");
+    axil_write(CTRL, 32'h0);
+    wait_input_beats(4 * BAND_BEATS + 500, 4000, "reset_hold band 4");
+    $display("cycle %0d: rst_n asserted alone with ENABLE clear while band 4 loads, left beat %0d",
+             cycle, u_left_source.next_beat);
+    core_reset(8);
+    expect_register(FRAME_SIZE, frame_size_word(), "FRAME_SIZE after the core reset");
+    check_counters_zero("counters after the core reset");
+    wait_frame_hold(5, 4000, "after the core reset");
+
+    // Program band 5 and enable
+    expect_outputs_from(5);
+    write_frame_values(2);
+    axil_write(CTRL, 32'h1);
+    $display("cycle %0d: ENABLE set", cycle);
+    wait_input_beats(5 * BAND_BEATS + 16, 4000, "reset_hold band 5");
+    write_frame_values(0);
+    wait_outputs(7 * BAND_BEATS, 12000, "reset_hold bands 5 and 6");
+    drain(200);
+    expect_register(BAND_COUNT, 2, "BAND_COUNT after bands 5 and 6");
+    $display("cycle %0d: bands 5 and 6 checked after the core reset", cycle);
+  endtask
+
   // Configuration changes during frames
+  // Second rst_n in the cycle that the left source first offers frame 2's first beat
+  task automatic test_reset_edge();
+    load_case("frames");
+    configure_frame(0, 1);
+    expect_beats(5 * BAND_BEATS);
+    start_sources(5, 1);
+    wait_frame_start(0, 2000);
+    write_frame_values(1);
+    wait_input_beats(BAND_BEATS + 500, 8000, "reset_edge band 1");
+    $display("cycle %0d: first rst_n while band 1 loads", cycle);
+    core_reset(8);
+    write_frame_values(0);
+    while (!(u_left_source.next_beat == 2 * BAND_BEATS - 1 && s_axis_left_tvalid && s_axis_left_tready)) begin
+      next_sample();
+    end
+    next_drive();
+    rst_n = 0;
+    next_sample();
+    $display("cycle %0d: rst_n low, left offers beat %0d tuser %0b tvalid %0b tready %0b, field at beat %0d (last tuser beat %0d)", cycle,
+             u_left_source.next_beat, s_axis_left_tuser, s_axis_left_tvalid, s_axis_left_tready, u_field_source.accepted, u_field_source.last_tuser_beat);
+    wait_cycles(7);
+    rst_n = 1;
+    expect_outputs_from(3);
+    wait_frame_start(3, 4000);
+    write_frame_values(1);
+    wait_outputs(5 * BAND_BEATS, 12000, "reset_edge bands 3 and 4");
+  endtask
+
   task automatic test_config();
     logic [31:0] data;
     load_case("frames");
@@ -1460,6 +1763,30 @@ module sxe_tb;
     expect_register(BAND_COUNT, 3, "BAND_COUNT after three frames");
   endtask
 
+  task automatic run_test(string name);
+    if (name != test) begin
+      $display("cycle %0d: test %s", cycle, name);
+    end
+    case (name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "partial": test_partial();
+      "conflicts": test_conflicts();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "edges": test_edges();
+      "directed": test_directed();
+      "reset_core": test_reset_core();
+      "reset_ctl": test_reset_ctl();
+      "reset_behind": test_reset_behind();
+      "reset_twice": test_reset_twice();
+      "reset_hold": test_reset_hold();
+      "reset_edge": test_reset_edge();
+      "config": test_config();
+      default: finish_fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     u_left_source.name = "left source";
     u_hist_source.name = "history source";
@@ -1477,20 +1804,21 @@ module sxe_tb;
       finish_run();
     end
     reset_all();
-    case (test)
-      "workload": test_workload();
-      "idle": test_idle();
-      "partial": test_partial();
-      "conflicts": test_conflicts();
-      "backpressure": test_backpressure();
-      "registers": test_registers();
-      "edges": test_edges();
-      "directed": test_directed();
-      "reset_core": test_reset_core();
-      "reset_ctl": test_reset_ctl();
-      "config": test_config();
-      default: finish_fail($sformatf("unknown test %s", test));
-    endcase
+
+    // Run each test of a comma-separated list, the later ones from both resets
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i == test.len() || test[i] == ",") begin
+          if (first > 0) begin
+            restart_bench();
+          end
+          run_test(test.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
     finish_run();
   end
 

@@ -180,6 +180,20 @@ module sxe_tb_sink #(
     return episode_ready;
   endfunction
 
+  // Forget the last test's settings and log
+  function automatic void clear();
+    ready_mode = READY_ALWAYS;
+    episode = 0;
+    checking = 1;
+    beat_limit = -1;
+    checked = 0;
+    ignored = 0;
+    last_transfer_cycle = -1;
+    for (int i = 0; i < LOG_BANDS; i++) begin
+      first_valid_cycle[i] = -1;
+    end
+  endfunction
+
   initial begin
     tready = 0;
     for (int i = 0; i < LOG_BANDS; i++) begin

@@ -134,6 +134,21 @@ module sxe_tb_source #(
     tuser = next_random() % 256 == 0;
   endtask
 
+  // Forget the last test's settings and log
+  function automatic void clear();
+    band_limit = 0;
+    release_start = 0;
+    release_interval = 0;
+    valid_percent = 100;
+    wrap = 0;
+    accepted = 0;
+    last_tuser_beat = -1;
+    for (int i = 0; i < LOG_BANDS; i++) begin
+      first_accept_cycle[i] = -1;
+      last_accept_cycle[i] = -1;
+    end
+  endfunction
+
   initial begin
     tdata = '0;
     tvalid = 0;

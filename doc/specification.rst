@@ -635,14 +635,16 @@ with that reason:
   pair the three ``request_flag`` registers with the RTL, because synthesis
   had renamed the registers that feed them. The function and the flop count
   are unchanged, and the outline above is the same from the new netlist.
-* Commit b391c4a realigns the three input streams on one frame after a core
-  reset. Before it, each stream ended its realignment on its own next beat
-  with ``tuser``, so a stream whose source had not yet sent the loading
-  frame's first beat started one frame behind the others, as did streams
-  after two resets within one frame time. The testbench's ``reset_behind``
-  and ``reset_twice`` fail on the RTL before the change. Band control gains
-  three 4-bit counts of frame starts and a 4-bit target, and the outline
-  above is kept.
+* Commits b391c4a and 159ce43 realign the three input streams on one frame
+  after a core reset. Before them, each stream ended its realignment on its
+  own next beat with ``tuser``, so a stream whose source had not yet sent
+  the loading frame's first beat started one frame behind the others, as
+  did streams after two resets within one frame time. The testbench's
+  ``reset_behind`` and ``reset_twice`` fail on the RTL before the change,
+  and ``reset_edge`` fails without the second commit, which counts a frame
+  start only when the port took its beat. Band control gains three 4-bit
+  counts of frame starts and a 4-bit target, and the outline above is
+  kept.
 
 Placement
 ~~~~~~~~~

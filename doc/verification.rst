@@ -53,7 +53,7 @@ Testbench runs
 --------------
 
 Every run ends with ``BENCH PASS`` on the RTL at three lanes. Under
-``signoff`` the twelve runs take 6 s together, and the bench check 71 s with
+``signoff`` the twelve runs take 9 s together, and the bench check 132 s with
 its build.
 
 .. list-table::
@@ -104,6 +104,20 @@ its build.
        first offers the next frame's first beat, with ``tready`` already
        low. That beat is not taken, and all three inputs start on the frame
        after it.
+   * - ``reset_random``
+     - 24 ``rst_n`` pulses of 8 to 400 cycles at random points, with sources
+       that run on through them: at random times, soon after the previous
+       pulse while the inputs realign, in the cycle in which a source first
+       offers a frame start or one or two cycles later, and in the load and
+       process phases. Some pulses come with ``ENABLE`` cleared, some have
+       ``ENABLE`` written while ``rst_n`` is low, and some are followed by a
+       second pulse 1 to 4 cycles after the first ends. The sources pause at
+       random, and one of them at times holds ``tvalid`` low for half a band
+       to several frames. After each pulse the outputs are expected from
+       frame ``max(count)``, where ``count`` is each source's number of
+       transferred beats with ``tuser``. Every beat that appears is checked,
+       ``RESYNC`` is checked against the counts, and at least two whole bands
+       are checked after the last pulse.
    * - ``reset_ctl``
      - ``ctl_rst_n`` alone in mid-traffic, an access in the first cycle after
        it, the frame in flight completes
@@ -114,12 +128,27 @@ its build.
      - a configuration write during a frame applies from the next frame
 
 ``signoff`` takes twelve runs at most, so ``reset_core``, ``reset_behind``,
-``reset_twice``, ``reset_hold`` and ``reset_edge`` share one run
-(``+test=reset_core,reset_behind,reset_twice,reset_hold,reset_edge``). Each test of the
-list starts from both resets at their minimum lengths, and each can still be
-run alone. ``reset_twice`` runs the workload case in frames of three bands.
-The case's expected beats still hold, because a band's output depends only on
-its own inputs, fraction and threshold.
+``reset_twice``, ``reset_hold``, ``reset_edge`` and ``reset_random`` share one
+run (``+test=reset_core,reset_behind,reset_twice,reset_hold,reset_edge,reset_random``).
+Each test of the list starts from both resets at their minimum lengths, and
+each can still be run alone. ``reset_twice`` runs the workload case in frames
+of three bands. The case's expected beats still hold, because a band's output
+depends only on its own inputs, fraction and threshold.
+
+``reset_random`` takes ``+seed=N``, which picks the case (workload,
+conflicts or edges), a frame of 1 to 3 bands and every random choice, and
+``+resets=N`` for the number of pulses. It starts from both resets and then
+pulses ``rst_n`` alone, because both resets together clear the counts. While
+one source sends nothing, each pulse can move the inputs one frame start
+further apart, and the specification supports fewer than 8. Before a pulse at
+which the counts are 7 apart, the bench therefore lets the sources run until
+they are at most 5 apart. Seeds 1 to 200, and seeds 1001 to 1060 with
+``+resets=150``, pass (13,800 pulses, with the counts up to 6 apart at a
+pulse). Two copies of the RTL that pass the five directed reset tests fail it:
+one counts a field frame start offered in the cycle in which ``rst_n`` fell,
+which the port did not take, and one finds the latest count by a plain
+comparison of the 4-bit counts, which fails where they wrap. The shared run uses seed 5, which
+catches both copies.
 
 The bench was seen to fail on 13 faults injected at the design's ports in a
 wrapper kept outside the repository, among them a flipped data bit, a lost

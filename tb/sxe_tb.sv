@@ -349,10 +349,13 @@ module sxe_tb;
     end
   end
 
-  // Stop a hung run
+  // Stop a hung test
+  longint test_start = 0;
+  longint watchdog_cycles = WATCHDOG_CYCLES;
+
   initial begin
-    wait (cycle >= WATCHDOG_CYCLES);
-    finish_fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle));
+    wait (cycle - test_start >= watchdog_cycles);
+    finish_fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle - test_start));
   end
 
   // Check the register port's ready and response rules
@@ -1716,6 +1719,429 @@ module sxe_tb;
     wait_outputs(5 * BAND_BEATS, 12000, "reset_edge bands 3 and 4");
   endtask
 
+  // Random core resets
+  localparam int AT_RANDOM = 0;
+  localparam int IN_REALIGNMENT = 1;
+  localparam int AT_START_OFFER = 2;
+  localparam int IN_LOAD = 3;
+  localparam int IN_PROCESS = 4;
+  localparam int RESET_POINTS = 5;
+
+  int reset_pulses = 24;
+  bit varying = 0;
+  bit guarding = 0;
+  bit enabled = 0;
+  longint realign_frame = 0;
+  logic [31:0] status_seen = '0;
+
+  function automatic string point_name(int point);
+    string text;
+    case (point)
+      AT_RANDOM: text = "at a random time";
+      IN_REALIGNMENT: text = "soon after the last reset";
+      AT_START_OFFER: text = "as a frame start is first offered";
+      IN_LOAD: text = "in the load phase";
+      IN_PROCESS: text = "in the process phase";
+      default: text = "after the drift guard";
+    endcase
+    return text;
+  endfunction
+
+  function automatic string source_name(int which);
+    string text;
+    case (which)
+      0: text = "left";
+      1: text = "history";
+      default: text = "field";
+    endcase
+    return text;
+  endfunction
+
+  function automatic longint latest_starts();
+    longint latest;
+    latest = u_left_source.frame_starts;
+    if (u_hist_source.frame_starts > latest) begin
+      latest = u_hist_source.frame_starts;
+    end
+    if (u_field_source.frame_starts > latest) begin
+      latest = u_field_source.frame_starts;
+    end
+    return latest;
+  endfunction
+
+  function automatic longint earliest_starts();
+    longint earliest;
+    earliest = u_left_source.frame_starts;
+    if (u_hist_source.frame_starts < earliest) begin
+      earliest = u_hist_source.frame_starts;
+    end
+    if (u_field_source.frame_starts < earliest) begin
+      earliest = u_field_source.frame_starts;
+    end
+    return earliest;
+  endfunction
+
+  function automatic string starts_text();
+    return $sformatf("left %0d, history %0d, field %0d", u_left_source.frame_starts, u_hist_source.frame_starts,
+                     u_field_source.frame_starts);
+  endfunction
+
+  function automatic longint latest_start_cycle();
+    longint latest;
+    latest = u_left_source.last_start_cycle;
+    if (u_hist_source.last_start_cycle > latest) begin
+      latest = u_hist_source.last_start_cycle;
+    end
+    if (u_field_source.last_start_cycle > latest) begin
+      latest = u_field_source.last_start_cycle;
+    end
+    return latest;
+  endfunction
+
+  function automatic int pick_pause_percent();
+    int choices [8] = '{0, 0, 0, 5, 20, 40, 60, 85};
+    return choices[next_random() % 8];
+  endfunction
+
+  // Vary the valid patterns of the sources and the ready of the sinks
+  task automatic vary_traffic();
+    while (varying) begin
+      wait_cycles(64 + int'(next_random() % 1500));
+      if (!varying || guarding) begin
+        continue;
+      end
+      u_left_source.pause_percent = pick_pause_percent();
+      u_hist_source.pause_percent = pick_pause_percent();
+      u_field_source.pause_percent = pick_pause_percent();
+      set_sink_ready(next_random() % 4 == 0 ? READY_RANDOM : READY_ALWAYS);
+
+      // Stop one source for about a band or longer
+      if (next_random() % 4 == 0) begin
+        longint length;
+        int which;
+        length = BAND_BEATS / 2 + longint'(next_random() % (next_random() % 4 == 0 ? 20000 : 4 * BAND_BEATS));
+        which = int'(next_random() % 3);
+        case (which)
+          0: u_left_source.pause_until = cycle + length;
+          1: u_hist_source.pause_until = cycle + length;
+          default: u_field_source.pause_until = cycle + length;
+        endcase
+        $display("cycle %0d: %s source holds tvalid low for %0d cycles", cycle, source_name(which), length);
+      end
+    end
+  endtask
+
+  task automatic release_pauses();
+    u_left_source.pause_until = -1;
+    u_hist_source.pause_until = -1;
+    u_field_source.pause_until = -1;
+    u_left_source.pause_percent = 0;
+    u_hist_source.pause_percent = 0;
+    u_field_source.pause_percent = 0;
+  endtask
+
+  task automatic set_enable(bit value);
+    axil_write(CTRL, 32'(value));
+    enabled = value;
+    if (value) begin
+      $display("cycle %0d: ENABLE set", cycle);
+    end else begin
+      $display("cycle %0d: ENABLE cleared", cycle);
+    end
+  endtask
+
+  // Read STATUS and check RESYNC wherever the sources' counts decide it
+  task automatic check_resync(string what);
+    bit realigned_before;
+    bit behind_after;
+    logic [31:0] data;
+    realigned_before = earliest_starts() > realign_frame && latest_start_cycle() + 4 <= cycle;
+    axil_read(STATUS, data);
+    status_seen = data;
+    behind_after = earliest_starts() <= realign_frame;
+    if (realigned_before && (data & RESYNC) != 0) begin
+      error($sformatf("%s: STATUS %08h shows RESYNC after every input took frame %0d's first beat (frame starts %s)",
+                      what, data, realign_frame, starts_text()));
+    end
+    if (behind_after && (data & RESYNC) == 0) begin
+      error($sformatf("%s: STATUS %08h without RESYNC while an input has not reached frame %0d (frame starts %s)",
+                      what, data, realign_frame, starts_text()));
+    end
+  endtask
+
+  // Poll STATUS until some of its bits are set and others clear
+  task automatic wait_status(logic [31:0] set_bits, logic [31:0] clear_bits, int timeout, output bit found);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    found = 0;
+    while (!found && cycle - start < timeout) begin
+      axil_read(STATUS, data);
+      status_seen = data;
+      found = (data & set_bits) == set_bits && (data & clear_bits) == 0;
+    end
+  endtask
+
+  // Wait for a cycle in which some source first offers a beat with tuser
+  // The check runs just after the drive slot, once every source has driven its beat, so rst_n
+  // can still fall in that cycle.
+  task automatic wait_start_offer(int timeout, output string which);
+    bit offered [3];
+    longint start;
+    start = cycle;
+    which = "";
+    while (which == "" && cycle - start < timeout) begin
+      next_sample();
+      offered[0] = s_axis_left_tvalid && s_axis_left_tuser && !s_axis_left_tready;
+      offered[1] = s_axis_hist_tvalid && s_axis_hist_tuser && !s_axis_hist_tready;
+      offered[2] = s_axis_field_tvalid && s_axis_field_tuser && !s_axis_field_tready;
+      next_drive();
+      #(0.010);
+      if (s_axis_left_tvalid && s_axis_left_tuser && !offered[0]) begin
+        which = source_name(0);
+      end else if (s_axis_hist_tvalid && s_axis_hist_tuser && !offered[1]) begin
+        which = source_name(1);
+      end else if (s_axis_field_tvalid && s_axis_field_tuser && !offered[2]) begin
+        which = source_name(2);
+      end
+    end
+  endtask
+
+  // Let a lagging input catch up before a reset would leave the inputs 8 frame starts apart
+  task automatic guard_drift();
+    longint start;
+    if (latest_starts() - earliest_starts() < 7) begin
+      return;
+    end
+    guarding = 1;
+    $display("cycle %0d: frame starts %s are 7 apart, so the sources run freely before the next reset", cycle,
+             starts_text());
+    release_pauses();
+    if (!enabled) begin
+      set_enable(1);
+    end
+    start = cycle;
+    while (latest_starts() - earliest_starts() > 5) begin
+      if (cycle - start > 60000) begin
+        finish_fail($sformatf("a lagging input never caught up, frame starts %s", starts_text()));
+      end
+      next_sample();
+    end
+    guarding = 0;
+  endtask
+
+  // Hold rst_n low from this drive slot, and write ENABLE meanwhile on request
+  task automatic hold_core_reset(int length, bit toggle_enable);
+    longint low_cycle;
+    string starts_before;
+    rst_n = 0;
+    low_cycle = cycle;
+    starts_before = starts_text();
+    if (toggle_enable) begin
+      set_enable(!enabled);
+    end
+    while (cycle - low_cycle < length) begin
+      next_drive();
+    end
+    rst_n = 1;
+    if (starts_text() != starts_before) begin
+      error($sformatf("an input took a frame start while rst_n was low (frame starts %s before, %s after)",
+                      starts_before, starts_text()));
+    end
+  endtask
+
+  // Pulse rst_n, now or at the next drive slot, and expect the outputs from the predicted frame
+  task automatic random_core_reset(int pulse, int point, int length, bit now, int gap, bit toggle_enable);
+    longint spread;
+    longint low_cycle;
+    bit realigning;
+    string state;
+    if (!now) begin
+      next_drive();
+    end
+    low_cycle = cycle;
+    realigning = earliest_starts() <= realign_frame;
+    spread = latest_starts() - earliest_starts();
+    hold_core_reset(length, toggle_enable);
+    if (realigning) begin
+      state = "inputs still realigning";
+    end else begin
+      state = "inputs realigned";
+    end
+    $display("cycle %0d: rst_n pulse %0d of %0d low from cycle %0d for %0d cycles, %s, %s, ENABLE %0d, last STATUS %08h; frame starts taken %s (%0d apart)",
+             cycle, pulse, reset_pulses, low_cycle, length, point_name(point), state, enabled, status_seen, starts_text(), spread);
+
+    // Pulse again after a few cycles, before any input is ready
+    if (gap > 0) begin
+      int again;
+      wait_cycles(gap);
+      again = 8 + int'(next_random() % 5);
+      $display("cycle %0d: rst_n low again after %0d cycles high, for %0d cycles", cycle, gap, again);
+      hold_core_reset(again, 0);
+    end
+
+    realign_frame = latest_starts();
+    wait_cycles(2);
+    u_left_sink.align(realign_frame * frame_bands * BAND_BEATS);
+    u_right_sink.align(realign_frame * frame_bands * BAND_BEATS);
+    $display("cycle %0d: outputs expected from frame %0d (band %0d)", cycle, realign_frame, realign_frame * frame_bands);
+  endtask
+
+  // Many core resets at random points, with sources that run on through them
+  task automatic test_reset_random();
+    string case_name;
+    string cases [3] = '{"workload", "conflicts", "edges"};
+    int point_count [RESET_POINTS + 1];
+    int spread_max;
+    int width;
+    int height;
+    longint checked_before;
+    longint last_band;
+    longint bands_needed;
+
+    random_state ^= 32'(seed) * 32'h9E37_79B9;
+    u_left_source.random_state ^= 32'(seed) * 32'h85EB_CA6B;
+    u_hist_source.random_state ^= 32'(seed) * 32'hC2B2_AE35;
+    u_field_source.random_state ^= 32'(seed) * 32'h27D4_EB2F;
+    u_left_sink.random_state ^= 32'(seed) * 32'h1656_67B1;
+    u_right_sink.random_state ^= 32'(seed) * 32'hD3A2_646C;
+    watchdog_cycles = WATCHDOG_CYCLES + longint'(reset_pulses) * 10000;
+
+    // Pick a case and a frame of 1 to 3 bands
+    case_name = cases[next_random() % 3];
+    load_case(case_name);
+    set_frame_bands(1 + int'(next_random() % 3));
+    if (frame_bands > 1 && next_random() % 2 == 0) begin
+      width = 1;
+      height = frame_bands;
+    end else begin
+      width = frame_bands;
+      height = 1;
+    end
+    axil_write(FRAME_SIZE, {8'h00, 8'(height), 8'h00, 8'(width)});
+    write_frame_values(0);
+    set_enable(1);
+    $display("cycle %0d: frames of %0d by %0d bands, source band b repeats case band b mod %0d, %0d core resets",
+             cycle, width, height, case_bands, reset_pulses);
+    realign_frame = 0;
+    start_sources(longint'(1) << 30, 1);
+    varying = 1;
+    fork
+      vary_traffic();
+    join_none
+
+    for (int k = 0; k <= RESET_POINTS; k++) begin
+      point_count[k] = 0;
+    end
+    spread_max = 0;
+    checked_before = 0;
+
+    for (int pulse = 1; pulse <= reset_pulses; pulse++) begin
+      int point;
+      int length;
+      int gap;
+      int offset;
+      bit toggle_enable;
+      bit found;
+      bit now;
+      string which;
+
+      // Sometimes clear ENABLE ahead of the reset
+      if (enabled && next_random() % 6 == 0) begin
+        wait_cycles(int'(next_random() % 3000));
+        set_enable(0);
+      end
+
+      // Wait for the chosen point
+      point = int'(next_random() % RESET_POINTS);
+      now = 0;
+      case (point)
+        AT_RANDOM: begin
+          wait_cycles(int'(next_random() % (next_random() % 2 == 0 ? 4000 : 16000)));
+        end
+        IN_REALIGNMENT: begin
+          wait_cycles(int'(next_random() % 600));
+        end
+        AT_START_OFFER: begin
+          wait_start_offer(6 * frame_bands * BAND_BEATS, which);
+          if (which == "") begin
+            point = AT_RANDOM;
+          end else begin
+            offset = next_random() % 4 == 0 ? 1 + int'(next_random() % 2) : 0;
+            $display("cycle %0d: %s source first offers a frame start, rst_n falls %0d cycles later", cycle, which, offset);
+            wait_cycles(offset);
+            now = offset == 0;
+          end
+        end
+        IN_LOAD: begin
+          wait_status(LOADING, RESYNC, 20000, found);
+          if (!found) begin
+            point = AT_RANDOM;
+          end
+          wait_cycles(int'(next_random() % 900));
+        end
+        default: begin
+          wait_status(PROCESSING, 0, 20000, found);
+          if (!found) begin
+            point = AT_RANDOM;
+          end
+          wait_cycles(int'(next_random() % 2500));
+        end
+      endcase
+      if (latest_starts() - earliest_starts() >= 7) begin
+        guard_drift();
+        point = RESET_POINTS;
+        now = 0;
+      end
+      point_count[point]++;
+      if (latest_starts() - earliest_starts() > spread_max) begin
+        spread_max = int'(latest_starts() - earliest_starts());
+      end
+
+      // Pulse rst_n for its minimum length or longer
+      case (next_random() % 8)
+        0, 1, 2, 3: length = 8;
+        4, 5, 6: length = 9 + int'(next_random() % 16);
+        default: length = 25 + int'(next_random() % 376);
+      endcase
+      gap = next_random() % 10 == 0 ? 1 + int'(next_random() % 4) : 0;
+      toggle_enable = length >= 40 && next_random() % 3 == 0;
+      random_core_reset(pulse, point, length, now, gap, toggle_enable);
+      check_resync($sformatf("after rst_n pulse %0d", pulse));
+
+      // Set ENABLE again, now or after the next reset
+      if (!enabled && next_random() % 3 != 0) begin
+        wait_cycles(int'(next_random() % 2000));
+        set_enable(1);
+      end
+    end
+
+    // Check whole bands after the last reset
+    varying = 0;
+    release_pauses();
+    u_left_source.pause_percent = 10 * int'(next_random() % 4);
+    u_hist_source.pause_percent = 10 * int'(next_random() % 4);
+    u_field_source.pause_percent = 10 * int'(next_random() % 4);
+    if (!enabled) begin
+      set_enable(1);
+    end
+    checked_before = u_left_sink.checked + u_right_sink.checked;
+    bands_needed = frame_bands == 1 ? 2 : frame_bands;
+    last_band = realign_frame * frame_bands + bands_needed;
+    $display("cycle %0d: after the last reset, bands %0d to %0d are checked (source pauses %0d%%, %0d%%, %0d%%)", cycle,
+             realign_frame * frame_bands, last_band - 1, u_left_source.pause_percent, u_hist_source.pause_percent,
+             u_field_source.pause_percent);
+    wait_outputs(last_band * BAND_BEATS, 80000, "reset_random after the last reset");
+    check_resync("after the last reset");
+    drain(200);
+    $display("cycle %0d: %0d resets: %0d at random, %0d soon after the last reset, %0d at a first frame-start offer, %0d in load, %0d in process, %0d after the drift guard",
+             cycle, reset_pulses, point_count[AT_RANDOM], point_count[IN_REALIGNMENT], point_count[AT_START_OFFER],
+             point_count[IN_LOAD], point_count[IN_PROCESS], point_count[RESET_POINTS]);
+    $display("cycle %0d: %0d output beats checked, %0d of them after the last reset; frame starts at most %0d apart at a reset",
+             cycle, u_left_sink.checked + u_right_sink.checked,
+             u_left_sink.checked + u_right_sink.checked - checked_before, spread_max);
+  endtask
+
   task automatic test_config();
     logic [31:0] data;
     load_case("frames");
@@ -1767,6 +2193,8 @@ module sxe_tb;
     if (name != test) begin
       $display("cycle %0d: test %s", cycle, name);
     end
+    test_start = cycle;
+    watchdog_cycles = WATCHDOG_CYCLES;
     case (name)
       "workload": test_workload();
       "idle": test_idle();
@@ -1782,6 +2210,7 @@ module sxe_tb;
       "reset_twice": test_reset_twice();
       "reset_hold": test_reset_hold();
       "reset_edge": test_reset_edge();
+      "reset_random": test_reset_random();
       "config": test_config();
       default: finish_fail($sformatf("unknown test %s", name));
     endcase
@@ -1795,6 +2224,7 @@ module sxe_tb;
     u_right_sink.name = "right output";
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("resets=%d", reset_pulses));
     void'($value$plusargs("cases=%s", case_root));
     $display("test %s, seed %0d, LANES %0d", test, seed, LANES);
     if (test == "reset_both") begin

@@ -35,6 +35,7 @@ module sxe_tb_sink #(
 
   bit checking = 1;
   bit aligned = 0;
+  bit mismatch_named = 0;
   longint next_beat = 0;
   longint beat_limit = -1;
 
@@ -85,6 +86,7 @@ module sxe_tb_sink #(
   // Expect the next beat at an absolute beat index
   function automatic void align(longint beat);
     aligned = 1;
+    mismatch_named = 0;
     next_beat = beat;
   endfunction
 
@@ -112,6 +114,23 @@ module sxe_tb_sink #(
                         want[30 * p + 20 +: 10], want[30 * p + 10 +: 10], want[30 * p +: 10],
                         got[30 * p + 20 +: 10], got[30 * p + 10 +: 10], got[30 * p +: 10]));
       end
+    end
+  endfunction
+
+  // Name the case bands whose expected beat matches a wrong one
+  function automatic void name_band(longint beat, logic [127:0] got);
+    string found;
+    longint offset;
+    offset = beat % BAND_BEATS;
+    found = "matches no case band";
+    for (int band = 0; band < case_bands; band++) begin
+      if (expected[band * BAND_BEATS + int'(offset)][119:0] == got[119:0]) begin
+        found = $sformatf("matches case band %0d", band);
+      end
+    end
+    if (!quiet) begin
+      $display("cycle %0d %s: beat %0d of band %0d (case band %0d) is wrong, and %s",
+               cycle, name, beat, beat / BAND_BEATS, (beat / BAND_BEATS) % case_bands, found);
     end
   endfunction
 
@@ -144,6 +163,10 @@ module sxe_tb_sink #(
       error($sformatf("beat %0d: tuser %0b", next_beat, tuser));
     end
     if (tdata[119:0] != want[119:0]) begin
+      if (!mismatch_named) begin
+        mismatch_named = 1;
+        name_band(next_beat, tdata);
+      end
       report_pixels(next_beat, want, tdata);
     end
     if (offset == 0 && next_beat / BAND_BEATS < LOG_BANDS) begin

@@ -35,6 +35,8 @@ module sxe_tb_source #(
   longint release_start = 0;
   longint release_interval = 0;
   int valid_percent = 100;
+  int pause_percent = 0;
+  longint pause_until = -1;
   int unsigned random_state = 32'h1234_5678;
 
   bit restart_pending = 0;
@@ -45,6 +47,8 @@ module sxe_tb_source #(
   longint first_accept_cycle [LOG_BANDS];
   longint last_accept_cycle [LOG_BANDS];
   longint last_tuser_beat = -1;
+  longint frame_starts = 0;
+  longint last_start_cycle = -1;
   int errors = 0;
   int reported = 0;
 
@@ -115,6 +119,10 @@ module sxe_tb_source #(
       tvalid = 0;
       return;
     end
+    if (cycle < pause_until || (pause_percent > 0 && next_random() % 100 < pause_percent)) begin
+      tvalid = 0;
+      return;
+    end
     tvalid = 1;
     tdata = beats[int'((band % case_bands) * BAND_BEATS + beat_in_band)];
     tlast = (beat_in_band == BAND_BEATS - 1);
@@ -140,9 +148,13 @@ module sxe_tb_source #(
     release_start = 0;
     release_interval = 0;
     valid_percent = 100;
+    pause_percent = 0;
+    pause_until = -1;
     wrap = 0;
     accepted = 0;
     last_tuser_beat = -1;
+    frame_starts = 0;
+    last_start_cycle = -1;
     for (int i = 0; i < LOG_BANDS; i++) begin
       first_accept_cycle[i] = -1;
       last_accept_cycle[i] = -1;
@@ -168,6 +180,10 @@ module sxe_tb_source #(
           reported++;
           $display("ERROR cycle %0d %s: tready high while rst_n is low", cycle, name);
         end
+      end
+      if (taken && tuser) begin
+        frame_starts++;
+        last_start_cycle = cycle;
       end
       if (taken && mode == MODE_CASE) begin
         longint band;

@@ -2,9 +2,12 @@
 
 set shift_period 10000
 
-# Tester clocks, both ports driven in phase
+# Tester clock on both ports, in phase
 create_clock -name clk -period $shift_period [get_ports clk]
-create_clock -name ctl_clk -period $shift_period [get_ports ctl_clk]
+
+# ctl_clk carries the same tester clock, so it is generated from clk and
+# both clocks stay one timing domain, as in functional mode.
+create_generated_clock -name ctl_clk -source [get_ports clk] -divide_by 1 [get_ports ctl_clk]
 
 # Uncertainty
 set_clock_uncertainty -setup 30 [all_clocks]

@@ -9,12 +9,11 @@ edge. Eight of the nine SRAM macros stand in a row along the south edge,
 and the logic fills the band above them. The field macro stands at the
 north edge, beside the field-tile pins.
 
-The figures on this page come from run r17, the final layout of release
-1.1, which ``signoff`` signed off. Release 1.2 (run r18) adds the spare
-cells and the abstract with open supply straps described below, but it is
-not signed off: its clock arrivals, hold and slew miss (the release notes
-give its figures), so plan timing with release 1.1's figures until a
-signed-off layout with spare cells exists.
+The figures on this page come from run r20, the final layout of release
+1.3, as ``make signoff`` judged it (the release notes give the sign-off
+status). Release 1.3 is the first layout whose input streams realign on one
+frame after a core reset, and it keeps release 1.2's spare cells and its
+abstract with open supply straps.
 
 Pins
 ----
@@ -29,11 +28,11 @@ edges). Positions are from the die's lower-left corner.
    * - Ports
      - Edge
      - Pins
-     - Span in run r17
+     - Span in run r20
    * - ``s_axis_left_*``
      - west
      - 132
-     - y = 90.35 to 156.01 um
+     - y = 87.66 to 156.01 um
    * - ``s_axis_hist_*``
      - west
      - 132
@@ -41,19 +40,19 @@ edges). Positions are from the die's lower-left corner.
    * - ``m_axis_left_*``
      - east
      - 132
-     - y = 100.91 to 153.80 um
+     - y = 102.35 to 149.58 um
    * - ``m_axis_right_*``
      - east
      - 132
-     - y = 101.77 to 153.52 um
+     - y = 101.68 to 146.51 um
    * - ``s_axis_field_*``
      - north
      - 68
-     - x = 111.47 to 122.22 um, beside the field macro
+     - x = 112.52 to 122.22 um, beside the field macro
    * - ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``
      - north
      - 4
-     - x = 122.32 to 128.27 um, at the centre of the edge
+     - x = 127.98 to 128.27 um, at the centre of the edge
    * - ``s_axil_*``
      - north
      - 106
@@ -61,7 +60,7 @@ edges). Positions are from the die's lower-left corner.
    * - ``scan_in``, ``scan_out``
      - south
      - 64
-     - x = 22.86 to 229.45 um, eight chains in each of the four macro channels
+     - x = 22.67 to 229.45 um, eight chains in each of the four macro channels
    * - ``scan_en``
      - south
      - 1

@@ -98,7 +98,7 @@ and ``scan_en`` is 1.
 The specification caps the insertion delay at 350 ps on ``clk`` and 420 ps
 on ``ctl_clk``, so that the block balances with the compositor and the
 display pipe. The table gives the arrival at the registers' clock pins in
-run r17, from ``make clock-report`` on the extracted layout with the
+run r20, from ``make clock-report`` on the extracted layout with the
 constraints' own port drivers and derates. Both modes give the same figures.
 The clock report does not run at TT.
 
@@ -113,32 +113,34 @@ The clock report does not run at TT.
      - Latest (ps)
    * - ``clk``
      - SS
-     - 212.0
-     - 293.7
-     - 340.8
+     - 225.2
+     - 295.9
+     - 422.2
    * - ``clk``
      - FF
-     - 136.4
-     - 199.1
-     - 237.2
+     - 145.3
+     - 202.1
+     - 313.0
    * - ``ctl_clk``
      - SS
-     - 303.3
-     - 310.3
-     - 315.1
+     - 302.3
+     - 310.0
+     - 313.4
    * - ``ctl_clk``
      - FF
-     - 190.4
-     - 195.0
-     - 199.3
+     - 190.0
+     - 195.4
+     - 198.0
 
 The earliest ``clk`` pin at both corners is an SRAM clock pin. The latest
-are capture registers in the lanes. ``ctl_clk`` is delayed at its pin so that its registers' mean
+is a spare flop, ``spare_84_sdfhx1_0``, whose clock nets the timing ECO
+routed again, and which misses the 350 ps cap at SS (the release notes'
+open items). ``ctl_clk`` is delayed at its pin so that its registers' mean
 arrival meets that of ``clk``.
 
 Port budgets count from the mean clock arrival at the block's registers as
 ``signoff`` measures it. To balance your clock against the block, use these
-means from the sign-off run of run r17:
+means from the sign-off run of run r20:
 
 .. list-table::
    :header-rows: 1
@@ -149,13 +151,13 @@ means from the sign-off run of run r17:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 273.2
-     - 215.1
-     - 185.5
+     - 275.1
+     - 217.5
+     - 188.1
    * - ``ctl_clk``
-     - 291.6
-     - 221.2
-     - 183.7
+     - 291.3
+     - 221.3
+     - 184.0
 
 Resets
 ------
@@ -234,8 +236,8 @@ of hold uncertainty.
 
 Every input is captured in a flop beside its pin and every output comes from
 one, so the block's side of a port path is short. Sign-off holds the clock
-of every port register within 47.05 ps of the mean. In run r17 the farthest
-reads 33.3 ps from the mean at SS, 28.6 ps at TT and 26.4 ps at FF.
+of every port register within 47.05 ps of the mean. In run r20 the farthest
+reads 41.8 ps from the mean at SS, 28.9 ps at TT and 25.0 ps at FF.
 
 Power
 -----
@@ -281,7 +283,7 @@ If your bump map differs, the drop below does not hold, and the block must
 be analysed again with your sites.
 
 The specification allows a static drop of 3% of the supply on each rail,
-and the drops of the SoC grid and the block add. In run r17 the block's own
+and the drops of the SoC grid and the block add. In run r20 the block's own
 drop, at the typical corner (0.7 V) on the full-load workload, takes the
 following share of that budget:
 
@@ -295,22 +297,22 @@ following share of that budget:
      - Left for the SoC
      - Worst point
    * - ``VDD``
-     - 1.94% (13.6 mV)
-     - 65%
-     - 1.06%
-     - a ``clk`` leaf buffer at (65.3, 41.9) um
+     - 2.37% (16.6 mV)
+     - 79%
+     - 0.63%
+     - a ``clk`` leaf buffer at (220.8, 57.0) um
    * - ``VSS``
-     - 2.26% (15.8 mV)
-     - 75%
-     - 0.74%
-     - the same ``clk`` leaf buffer, at (65.3, 41.6) um
+     - 2.23% (15.6 mV)
+     - 74%
+     - 0.77%
+     - an SRAM macro at (10.5, 44.1) um
 
-These drops are estimates. They were computed at 66.55 mW, in which each
+These drops are estimates. They were computed at 67.41 mW, in which each
 SRAM macro counts with its typical-only view's power plus the
 specification's assumed 3.5 mW, so they err high. ``make power-check`` gives
 the full-load power with the assumed 3.5 mW in place of the views' figure.
 
-The table gives the power of run r17 from ``make power-check``, with
+The table gives the power of run r20 from ``make power-check``, with
 extracted parasitics at the typical corner and the testbench's sustained
 workload, idle and partial-load activity. Figures that include the macros
 rest on the specification's assumed 3.5 mW for each and are estimates.
@@ -324,24 +326,24 @@ rest on the specification's assumed 3.5 mW for each and are estimates.
      - Of full load
      - Limit
    * - Full load
-     - 24.03 mW
+     - 24.49 mW
      - 100%
      -
    * - Idle
-     - 2.46 mW
-     - 10.3%
+     - 3.33 mW
+     - 13.6%
      - at most 15%
    * - Partial load
-     - 13.42 mW
-     - 55.9%
+     - 14.08 mW
+     - 57.5%
      - at most 60%
    * - Sources valid in half the cycles at random (information)
-     - 19.28 mW
-     - 80.2%
+     - 19.84 mW
+     - 81.0%
      -
 
-At full load the block draws 55.89 mW with the nine macros at 3.5 mW each
-and the 0.35 mW of the nets that the macros drive.
+At full load the block draws 56.36 mW with the nine macros at 3.5 mW each
+and the 0.37 mW of the nets that the macros drive.
 
 SRAM models
 -----------

@@ -1,4 +1,4 @@
-Release notes, sxe 1.2
+Release notes, sxe 1.3
 ======================
 
 ``sxe`` is the stereo-shared frame extrapolation engine of a headset display
@@ -11,53 +11,47 @@ stage and full scan. The specification gives the function, the interface
 description the ports and registers, and the integration notes what you
 need to place and time the block.
 
-Release 1.2 makes the layout ready for a functional change in metal only.
-The RTL is that of release 1.1. Its layout is run r18's, built with spare cells; it is not signed off.
+Release 1.3 is the layout of run r20, built from the sources with the spare
+cells, the clock stage and the two-round timing ECO of release 1.2's
+successor flow. It is not signed off: ``routing`` and ``drc`` stay open on corner-spacing markers of the ECO's route, and ``clk`` insertion misses its cap at a spare flop (below). Release 1.1 stays the last signed-off release.
 
-What changed from release 1.1
+What changed from release 1.2
 -----------------------------
 
-* Spare cells. 87 clusters of 15 cells (inverters, a buffer, NAND2, NOR2,
-  AOI21, OAI21, AOI22, OAI22, XOR2, one scan flop and a low and a high tie)
-  stand on a 20 um grid over the band above the macro row and down each
-  space of the row, so every cell of the function lies within 20 um of a
-  cluster. The specification derives the pitch from the tightest clock-gate
-  enable, and the integration notes list the clusters for planning changes.
-  The spares are 1,305 cells, 2.1% of the cells and 1.7% of the cell area,
-  and are counted apart from the function's cells.
-* Clock. The clock stage finds the tree builder's padding by its structure
-  and makes the gate and leaf lifts that run r17's ECO made after routing,
-  right after the leaf split, on global-route parasitics. Those moves did
-  not close the insertion cap (below), so the ECO keeps its clock step,
-  which repeats them on the routed layout's extraction when it still
-  misses.
-* ECO. The timing ECO keeps every cell of the routed base in place: it
-  undoes any resize to another width, locks the base around legalization
-  and repairs setup by threshold swaps, pin swaps, cloning and buffers.
-  ``signoff/sxe.toml`` has a ``[frozen]`` table against the routed base
-  that keeps ports, pins, pin order, outline, logic, placement and the clock
-  tree. A route of only the changed nets is built in (``ECO_ROUTE=changed``)
-  but is not what this release used (below).
-* Abstract. The LEF's M8 and M9 obstructions leave the supply pins open,
-  and the views check fails on a supply pin under an obstruction of its own
-  layer (it fails on release 1.1's abstract: 23 of 23 shapes of each rail).
+* Realignment after a core reset. The three input streams now realign on
+  one frame, the first whose first beat none of them had taken before the
+  reset. Before, each stream took its own next beat with ``tuser``, so a
+  stream whose source was behind (or two resets within one frame time)
+  left the field one frame out of step with the frames until the next
+  reset. Sources may run on through ``rst_n`` alone from any point. Sources
+  that restart at a frame start must be reset with both resets together
+  (specification, clocks, resets and modes).
+* Shift-mode timing. The shift constraints leave ``scan_en`` free, so that
+  every flop behind a clock gate is timed at the shift period. Before, the
+  case value on ``scan_en`` stopped the clock at every gate, and only the
+  ungated flops and the ports were timed in shift mode.
+* Flow. Clock nets route on M5 to M7, and the timing ECO routes only the
+  nets that it changes, around the other wires held as special wiring, in
+  up to two rounds, and then routes the nets of the router's own markers in
+  its own database.
+* The interface and the specification now state when each input stream is
+  ready while it realigns, ``STATUS``'s reset value and bits, a read after
+  a write before its response, an output beat in the cycle that ``rst_n``
+  asserts, the band period's hand-over cycles, the reference workload and
+  the sign of disparity.
 
 Open items
 ----------
 
-* ``clk`` insertion at SS is 375.9 ps on the ECO layout (400.0 ps on the
-  routed base), against 350 ps, and port registers lie outside their
-  47.05 ps window (3 at SS, 51.0 ps; 7 at TT and FF, 59.0 ps). The clock
-  stage's moves and the ECO's clock step did not close them on the tree
-  with spare cells (run r18's records).
-* Hold misses at FF (-28.9 ps, 25 endpoints) and TT (-8.6 ps), and 21 pins
-  are over the 320 ps slew limit at SS (18 at FF). The timing ECO repaired
-  on the routed base's wires and then routed every net again, which moved
-  the clock and the data wires; a second timing round has not been run.
-* The ECO routes the whole block again; the route of only the changed nets
-  failed in three attempts.
-* One ``make signoff`` from an empty build folder at the release commit has
-  not been run.
+* Routing and DRC. The held-wire ECO leaves corner-spacing violations
+  between the wires that it routes and the wires that it holds (signoff
+  ``routing`` 412 markers: M2 128, M3 280, M4 4, ``drc`` 152 on the 84 windows that it ran: M2.S.6 46, M3.S.6 106). The ECO's last step, which
+  routes the marked nets in its own database, stopped in both timing rounds
+  on DRT-1231 at a pin whose net it had not released, and the held-wire
+  result stayed.
+* ``clk`` insertion at SS is 422.2 ps at a spare flop, against 350 ps,
+  because the held-wire route moved that flop's leaf and split nets onto
+  lower layers.
 
 Views
 -----
@@ -74,35 +68,37 @@ them is an estimate.
 Sign-off status
 ---------------
 
-The whole ``signoff`` run on run r18's ECO layout, with ``--record``, at
-commit ce6842c (whose committed views are that layout's), ended::
+The whole ``signoff`` run on run r20's ECO layout, with ``--record``, at
+commit 7c07b91 ended::
 
-  SIGNOFF FAIL sxe (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: antenna, levels, faults, record
+  SIGNOFF OPEN sxe (not signed off): 28 passed; open: routing, drc; not applicable: antenna, levels, faults, record
 
-The three failed groups and ``make clock-report`` (``clk`` insertion
-375.9 ps) stand in ``signoff/pending``. Every other group passed, among
-them ``frozen`` (ports, pins, pin order, outline, logic, placement and
-clock tree kept against the routed base; 146 cells added, 14 resized, none
-moved or removed, 37,203 nets rerouted), ``equiv``, ``rtl``, ``gatesim``,
-``structure``, ``drc``, ``lvs``, ``routing``, ``ir`` (2.32%) and
-``rebuilt``. The project's checks ``x-check``, ``scan-check``,
-``cell-check``, ``power-check`` (idle 12.9%, partial load 57.2%) and
-``floorplan-check`` passed. Release 1.1 stays the signed-off release.
+``routing``, ``drc`` and ``make clock-report`` (``clk`` insertion 422.2 ps)
+stand in ``signoff/pending``. Every other group passed, among them
+``slack`` (setup +8.4 ps at SS, hold +7.9 ps at FF and +18.1 ps at TT, in
+both modes), ``clocks`` (every port register within its window, clock-pin
+slew 58.4 ps at TT), ``electrical``, ``crossings``, ``frozen`` (ports,
+pins, pin order, outline, logic and placement kept against the routed
+base; 228 cells added, 4 resized, none moved or removed, 1,786 nets
+rerouted), ``equiv``, ``rtl``, ``gatesim``, ``lvs``, ``ir`` (2.37%),
+``bench``, ``coverage``, ``mutants`` and ``rebuilt``. ``record`` wrote the
+run's figures to ``runs/signoff.csv``. The project's checks ``x-check``, ``scan-check``,
+``cell-check``, ``power-check`` (idle 13.6%, partial load 57.5%) and
+``floorplan-check`` passed, and ``make clock-report`` failed on ``clk``
+insertion.
 
 Rebuilding
 ----------
 
 ``make signoff`` builds the block from the sources through synthesis,
-placement with the spare clusters, the clock tree with its moves, routing,
-GDS and the two-step ECO, and builds the views. It then runs the whole
-``signoff`` on the ECO's layout and the project's checks (clock report,
-four-state reset run, scan, cell shares, power ratios and floorplan). Every
-step runs, and the target ends with ``make signoff: PASS`` only when all of
-them pass. Release 1.1 rebuilds from commit 8a68343. At the head of the
-repository ``make signoff`` builds run r19's flow (clock nets on M5 to M7,
-an ECO that routes only the nets that it changes, in two timing rounds),
-whose layout differs from release 1.2's. Its sign-off at commit 896c73c
-met setup, hold, the clock caps and every other check but ``routing`` and
-``drc``, which stay open on 300 corner-spacing markers of the held-wire
-route (the README's open items); ``views/`` at the head holds run r19's
-views, and release 1.2's are those of commit ce6842c.
+placement with the spare clusters, the clock tree, routing, GDS and the
+two-round ECO, and builds the views. It then runs the whole ``signoff`` on
+the ECO's layout and the project's checks (clock report, four-state reset
+run, scan, cell shares, power ratios and floorplan). Every step runs, and
+the target ends with ``make signoff: PASS`` only when all of them pass. Run
+r20's stages were built from an empty build folder at commit 159ce43 in 4
+hours 15 minutes on 8 threads, and judged at commit 7c07b91, which changes
+only the bench, the documents, the committed views and the shift
+constraints. Of these only the shift constraints reach the flow, in the
+placement gate, which ran again and passed, and in the views. Release 1.1 rebuilds
+from commit 8a68343, and release 1.2 was judged at commit ce6842c.

@@ -179,3 +179,12 @@ the SRAM views are estimates, because those views are typical only.
      - 0 (base), 300 corner spacing (ECO)
      - 9,638
      - 60,171 synthesized, 67,769 final and 1,305 spare
+   * - `r20 <r20_release.rst>`_ (release 1.3: realignment on one frame, shift timing at every flop)
+     - from an empty build folder at commit 159ce43 through two held-wire timing rounds, judged by ``make signoff --record`` at commit 7c07b91, SIGNOFF OPEN (routing and drc open on corner spacing; ``clk`` insertion 422.2 ps at a spare flop)
+     - 8.2 (base), 8.4 (ECO)
+     - 0, 0
+     - 2.1 (base), 7.9 (ECO)
+     - 0
+     - 0 (base), 412 corner spacing (ECO)
+     - 9,623
+     - 60,115 synthesized, 68,836 placed with the spares

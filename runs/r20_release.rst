@@ -27,15 +27,17 @@ Changes
 The bench tests ``reset_behind`` and ``reset_twice`` fail on the RTL before
 the change, ``reset_edge`` fails on commit b391c4a (the first half of the
 change, without the one-cycle count), and ``reset_random`` catches two
-further faulty copies of the new logic (the verification plan, testbench
-runs).
+further faulty copies of the new logic (Verification, testbench runs). A first
+start of the run at commit b391c4a was stopped in its detailed route once the
+bench had found the frame start counted in the cycle that ``rst_n`` falls.
 
 Base
 ----
 
 The base stages took 115 minutes from the empty build folder (synthesis
 3 minutes, global placement 10, clock stage 12, global route 11, detailed
-route 59). Synthesis gave 60,124 cells, 47 fewer than run r16's 60,171.
+route 59). Synthesis gave 60,124 cells by the flow's count and 60,115 by signoff's
+``size``, against run r16's 60,171.
 
 .. list-table::
    :header-rows: 1

@@ -44,7 +44,8 @@ reset of its domain is low at the port.
    * - ``s_axis_left_tvalid``, ``_tready``, ``_tlast``, ``_tuser``
      - in, out, in, in
      - 1 each
-     - AXI4-Stream handshake, band end (not read), frame start
+     - AXI4-Stream handshake, band end (not read), frame start, on a frame's
+       first beat only
    * - ``s_axis_hist_*``
      - as left
      - as left
@@ -117,16 +118,15 @@ low for single cycles inside the load phase. Input ``tlast`` is not read.
 
 After a core reset the three streams realign on one frame, the first frame
 whose first beat none of them had taken before the reset. Each stream
-discards beats until the first beat of that frame, which becomes beat 0 of
-the frame's first band. The left-eye and history streams are ready from the
-third cycle in which ``rst_n`` is high, in the load phase or not, until they
-take that beat. Outside the load phase they then hold it and stay not ready
-until the load phase starts. The field stream is ready only in the load
-phase, and discards there. Sources may run on through the reset from any
-point of their frames, and a source may stall for any time, so long as the
-streams do not drift 8 or more frame starts apart (which takes several core
-resets while one source sends nothing). When both resets assert together the
-engine forgets which frame starts each stream has taken, so each stream
+discards beats in the load phase until the first beat of that frame, which
+becomes beat 0 of the frame's first band. No input is ready outside the load
+phase, so while ``ENABLE`` is clear after a reset the sources wait. Sources
+may run on through the reset from any point of their frames, and a source
+may stall for any time, so long as the streams do not drift 8 or more frame
+starts apart. That takes several core resets in a row, each before some
+source has sent the first beat of the frame that the streams realign on, as
+when one source sends nothing. When both resets assert together the engine
+forgets which frame starts each stream has taken, so each stream
 starts on its next beat with ``tuser``: the sources must then restart at a
 frame start, or run on from a point at which every stream has taken the
 same frames' first beats.
@@ -262,9 +262,9 @@ Where requests meet
    * - Input beat offered in the cycle that ``rst_n`` asserts
      - not taken, since ``tready`` is low
    * - Input beat offered in the first cycle after ``rst_n`` ends
-     - not taken in that cycle, since ``tready`` is still low. A frame
-       stream takes it in a later cycle, and discards it unless it is the
-       first beat of the frame that the streams realign on.
+     - not taken in that cycle, since ``tready`` is still low. The stream
+       takes it in the load phase, and discards it unless it is the first
+       beat of the frame that the streams realign on.
    * - Output beat pending when ``rst_n`` asserts
      - taken in that cycle if ``tready`` is high. Otherwise ``tvalid`` falls
        in the next cycle and the beat is lost.

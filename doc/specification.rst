@@ -15,8 +15,7 @@ The frame is processed in bands of 16 rows by 256 pixels. For every band the
 engine first loads the band's left-eye pixels, the matching band of the
 previous right-eye output (the history) and the band's field tiles, and then
 processes the band, producing the band's pixels for both eyes on two output
-streams. Inputs are accepted in the load phase, and after a core reset also
-while the frame streams realign.
+streams. Inputs are accepted only in the load phase.
 
 This document is the specification from which the RTL, the reference model
 and the testbench are written. Port and register details are in the
@@ -194,8 +193,10 @@ Each band takes exactly 1,024 beats on the left-eye input, 1,024 beats on the
 history input and 136 beats on the field input. Frame beat ``k`` of a band
 holds pixels ``x = 4 * (k & 63)`` to ``x + 3`` of row ``y = k >> 6``, and field
 beat ``k`` holds tile ``r = k / 34``, ``c = k mod 34``. Input ``tlast`` is not
-read, because the beat counts define the band. Input ``tuser`` marks the first
-beat of a frame and is read only to realign after a core reset.
+read, because the beat counts define the band. Input ``tuser`` must be set on
+the first beat of every frame and on no other beat. Each stream counts these
+beats in every transfer, and the counts realign the streams after a core
+reset.
 
 The engine moves through three phases:
 
@@ -491,14 +492,18 @@ modulo 16, and the counts survive ``rst_n`` alone. In running order the three
 counts differ by one at most, because the load phase of a frame's first band
 starts only when every stream holds the band before it. After ``rst_n`` the
 streams realign on the frame that follows the latest frame start that any of
-them has taken. Each stream discards beats until the first beat of that
-frame, which becomes beat 0 of the frame's first band. A stream that was
+them has taken. Each stream discards beats in the load phase until the first
+beat of that frame, which becomes beat 0 of the frame's first band. No stream
+takes a beat outside the load phase, so resets while ``ENABLE`` is 0 move no
+stream on. A stream that was
 behind, such as one whose source had not yet sent the loading frame's first
 beat, therefore discards one frame more than the others, and a reset that
 comes while the streams still realign moves the frame on only past the frame
 starts that some stream has already taken. The streams realign correctly as
-long as they are fewer than 8 frame starts apart, which only several resets
-while one source sends nothing can exceed.
+long as they are fewer than 8 frame starts apart. Only several resets in a
+row, each of which comes before some source has sent the first beat of the
+frame that the streams realign on, can exceed that, as when one source sends
+nothing.
 
 Sources may therefore run on through ``rst_n`` alone from any point of their
 frames. A source that restarts at a frame start during ``rst_n`` alone is
@@ -648,6 +653,14 @@ with that reason:
   start only when the port took its beat. Band control gains three 4-bit
   counts of frame starts and a 4-bit target, and the outline above is
   kept.
+* A later commit makes the left-eye and history streams ready only in the
+  load phase, as the field stream is. Before it, they took the frame's first
+  beat outside the load phase while realigning and held it, and each
+  ``rst_n`` while ``ENABLE`` was 0 dropped that beat and moved them one frame
+  start further from the field stream, which was not ready. After 8 such
+  resets the field stream realigned on a different frame. The testbench's
+  ``reset_disabled`` fails on the RTL before the change. Each frame stream
+  loses its hold flop and the flop that duplicated ``tready``.
 
 Placement
 ~~~~~~~~~

@@ -26,15 +26,8 @@ module sxe_stream_in
 
   logic                  transfer;
   logic                  keep;
-  logic                  loading_now;
-  logic                  hold_beat;
-  logic                  write_beat;
   logic                  last_beat;
-  logic                  loading;
   logic                  loading_next;
-  logic                  held;
-  logic                  held_next;
-  logic                  resync_next;
   logic [INDEX_BITS-1:0] taken;
   logic [INDEX_BITS-1:0] index;
   logic [BEAT_BITS-1:0]  beat;
@@ -42,39 +35,28 @@ module sxe_stream_in
   logic                  count_clk;
 
   // Decide what the beat on the pins does. While realigning, only the first
-  // beat of the frame that the three streams agree on is kept.
+  // beat of the frame that the three streams agree on is kept. The port is
+  // ready only in the load phase, as the field port is, because a frame start
+  // taken outside it would be dropped by the next core reset, and repeated
+  // resets would then move this stream on frame by frame past the others.
   assign transfer = s_tvalid & ready_q;
   assign frame_start = transfer & s_tuser;
   assign keep = transfer & (~resync | (s_tuser & start_hit));
-  assign loading_now = loading | load_start;
-  assign write_beat = (keep & loading_now) | (held & load_start);
-  assign last_beat = keep & loading & (&taken);
-
-  // A frame start found before the load phase waits in the port register
-  // until load_start, so that it still becomes beat 0 of the band.
-  assign hold_beat = keep & resync & ~loading_now;
-
-  // Next phase state
-  assign resync_next = resync & ~keep;
-  assign held_next = hold_beat | (held & ~load_start);
-  assign loading_next = loading_now & ~last_beat;
+  assign last_beat = keep & (&taken);
+  assign loading_next = (ready_q | load_start) & ~last_beat;
 
   // Phase and handshake state
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_q <= 1'b0;
       resync <= 1'b1;
-      held <= 1'b0;
-      loading <= 1'b0;
       loaded <= 1'b0;
       wr_en <= 1'b0;
     end else begin
-      ready_q <= ~held_next & (resync_next | loading_next);
-      resync <= resync_next;
-      held <= held_next;
-      loading <= loading_next;
+      ready_q <= loading_next;
+      resync <= resync & ~keep;
       loaded <= ~load_start & (loaded | (wr_en & (&index)));
-      wr_en <= write_beat;
+      wr_en <= keep;
     end
   end
 
@@ -87,12 +69,10 @@ module sxe_stream_in
   );
 
   always_ff @(posedge count_clk) begin
-    if (reset) begin
+    if (reset | load_start) begin
       taken <= '0;
-    end else if (load_start) begin
-      taken <= INDEX_BITS'(write_beat);
     end else begin
-      taken <= taken + INDEX_BITS'(write_beat);
+      taken <= taken + INDEX_BITS'(keep);
     end
   end
 
@@ -106,7 +86,7 @@ module sxe_stream_in
 
   always_ff @(posedge beat_clk) begin
     beat <= s_tdata;
-    index <= load_start ? '0 : taken;
+    index <= taken;
   end
 
   // Place beat k at row k >> 6, word k & 63

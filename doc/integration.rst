@@ -179,8 +179,9 @@ transfer during a reset.
      - 8 ``clk`` cycles
      - Clears the pipeline and the streams, and keeps the configuration. The
        three input streams realign on the first frame whose first beat
-       (marked with ``tuser``) none of them had taken. Your sources may run
-       on through ``rst_n`` alone from any point. If they restart at a frame
+       (marked with ``tuser``) none of them had taken. No input is ready
+       before the load phase, so with ``ENABLE`` clear your sources wait.
+       They may run on through ``rst_n`` alone from any point. If they restart at a frame
        start instead, assert ``ctl_rst_n`` with ``rst_n``, which makes each
        stream start on its next frame start.
    * - ``ctl_rst_n``

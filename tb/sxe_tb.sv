@@ -2142,6 +2142,104 @@ module sxe_tb;
              u_left_sink.checked + u_right_sink.checked - checked_before, spread_max);
   endtask
 
+  // Core resets with ENABLE clear and every source valid from power-up
+  localparam int DISABLED_PULSES = 9;
+
+  // Frame of a source's last frame start, in frames of one band
+  function automatic longint start_frame(longint tuser_beat, int band_beats);
+    if (tuser_beat < 0) begin
+      return -1;
+    end
+    return tuser_beat / band_beats;
+  endfunction
+
+  task automatic test_reset_disabled();
+    longint target_frame;
+    longint low_cycle;
+    longint start;
+    longint left_frame;
+    longint hist_frame;
+    longint field_frame;
+    logic [31:0] data;
+
+    // The workload's bands in frames of one band, so that every band starts with tuser
+    load_case("workload");
+    set_frame_bands(1);
+
+    // Both resets at their minimum lengths, with the sources valid from the first reset cycle
+    ctl_drive();
+    rst_n = 0;
+    ctl_rst_n = 0;
+    start_sources(longint'(1) << 30, 1);
+    repeat (4) begin
+      ctl_drive();
+    end
+    rst_n = 1;
+    ctl_rst_n = 1;
+    $display("cycle %0d: rst_n and ctl_rst_n released together, every source valid, ENABLE clear", cycle);
+    axil_write(FRAME_SIZE, 32'h0001_0001);
+    write_frame_values(0);
+    target_frame = 0;
+
+    // Let each input take what it will with ENABLE clear
+    wait_cycles(2000);
+    $display("cycle %0d: frame starts taken with ENABLE clear: %s", cycle, starts_text());
+
+    // Pulse rst_n at its minimum length, each time long after the last
+    for (int pulse = 1; pulse <= DISABLED_PULSES; pulse++) begin
+      next_drive();
+      low_cycle = cycle;
+      hold_core_reset(8, 0);
+      target_frame = latest_starts();
+      $display("cycle %0d: rst_n pulse %0d of %0d low from cycle %0d for 8 cycles; frame starts taken %s, so the inputs realign on frame %0d",
+               cycle, pulse, DISABLED_PULSES, low_cycle, starts_text(), target_frame);
+      wait_cycles(2000);
+    end
+    $display("cycle %0d: frame starts taken after %0d resets with ENABLE clear: %s", cycle, DISABLED_PULSES, starts_text());
+
+    // Enable and expect three bands from the agreed frame
+    expect_outputs_from(target_frame);
+    expect_beats((target_frame + 3) * BAND_BEATS);
+    axil_write(CTRL, 32'h1);
+    $display("cycle %0d: ENABLE set", cycle);
+
+    // Each input's last frame start before the first output is the one it started on
+    start = cycle;
+    while (!m_axis_left_tvalid && !m_axis_right_tvalid) begin
+      if (cycle - start > 40000) begin
+        finish_fail($sformatf("no output %0d cycles after ENABLE, last frame starts taken on frames left %0d, history %0d, field %0d (frame starts %s)",
+                              cycle - start, start_frame(u_left_source.last_tuser_beat, BAND_BEATS),
+                              start_frame(u_hist_source.last_tuser_beat, BAND_BEATS),
+                              start_frame(u_field_source.last_tuser_beat, FIELD_BEATS), starts_text()));
+      end
+      next_sample();
+    end
+    left_frame = start_frame(u_left_source.last_tuser_beat, BAND_BEATS);
+    hist_frame = start_frame(u_hist_source.last_tuser_beat, BAND_BEATS);
+    field_frame = start_frame(u_field_source.last_tuser_beat, FIELD_BEATS);
+    $display("cycle %0d: first output band valid, inputs started on frames left %0d, history %0d, field %0d, expected frame %0d",
+             cycle, left_frame, hist_frame, field_frame, target_frame);
+    if (left_frame != hist_frame || left_frame != field_frame) begin
+      error($sformatf("inputs started on different frames: left %0d, history %0d, field %0d, expected frame %0d (frame starts %s)",
+                      left_frame, hist_frame, field_frame, target_frame, starts_text()));
+    end else if (left_frame != target_frame) begin
+      error($sformatf("inputs started on frame %0d, expected frame %0d, the frame after the latest frame start taken before the last reset (frame starts %s)",
+                      left_frame, target_frame, starts_text()));
+    end
+
+    // Stop each source after its own third band
+    u_left_source.band_limit = left_frame + 3;
+    u_hist_source.band_limit = hist_frame + 3;
+    u_field_source.band_limit = field_frame + 3;
+    wait_outputs((target_frame + 3) * BAND_BEATS, 16000, "reset_disabled three bands after ENABLE");
+    drain(200);
+    axil_read(BAND_COUNT, data);
+    if (data !== 3) begin
+      error($sformatf("BAND_COUNT %0d after three bands, expected 3", data));
+    end
+    $display("cycle %0d: bands %0d to %0d checked on both outputs", cycle, target_frame, target_frame + 2);
+  endtask
+
   task automatic test_config();
     logic [31:0] data;
     load_case("frames");
@@ -2211,6 +2309,7 @@ module sxe_tb;
       "reset_hold": test_reset_hold();
       "reset_edge": test_reset_edge();
       "reset_random": test_reset_random();
+      "reset_disabled": test_reset_disabled();
       "config": test_config();
       default: finish_fail($sformatf("unknown test %s", name));
     endcase

@@ -96,9 +96,10 @@ its build.
        that one, and two frames are checked.
    * - ``reset_hold``
      - both resets together in mid-load, and later ``rst_n`` alone in
-       mid-load with ``ENABLE`` cleared. Left and history hold the next
-       frame's first beat with ``tready`` low until ``ENABLE`` is set, and
-       two bands are checked after each reset.
+       mid-load with ``ENABLE`` cleared. For 400 cycles after each reset
+       every source offers a beat, no input is ready, no beat is taken and
+       ``STATUS`` reads ``RESYNC`` alone. ``ENABLE`` is then set, and two
+       bands are checked from the frame that the inputs realign on.
    * - ``reset_edge``
      - a second ``rst_n`` that falls in the cycle in which the left input
        first offers the next frame's first beat, with ``tready`` already
@@ -118,6 +119,15 @@ its build.
        transferred beats with ``tuser``. Every beat that appears is checked,
        ``RESYNC`` is checked against the counts, and at least two whole bands
        are checked after the last pulse.
+   * - ``reset_disabled``
+     - both resets at power-up with every source valid in every cycle and
+       ``ENABLE`` clear, one-band frames, and nine ``rst_n`` pulses of 8
+       cycles, 2,000 cycles apart. ``ENABLE`` is then set. The frame on
+       which each input started is read from its source, all three must
+       match the frame after the latest frame start taken, and three bands
+       are checked pixel by pixel. On the RTL in which left and history took
+       a frame start outside the load phase, left and history started on
+       frame 16 and the field input on frame 0.
    * - ``reset_ctl``
      - ``ctl_rst_n`` alone in mid-traffic, an access in the first cycle after
        it, the frame in flight completes
@@ -128,8 +138,9 @@ its build.
      - a configuration write during a frame applies from the next frame
 
 ``signoff`` takes twelve runs at most, so ``reset_core``, ``reset_behind``,
-``reset_twice``, ``reset_hold``, ``reset_edge`` and ``reset_random`` share one
-run (``+test=reset_core,reset_behind,reset_twice,reset_hold,reset_edge,reset_random``).
+``reset_twice``, ``reset_hold``, ``reset_edge``, ``reset_random`` and
+``reset_disabled`` share one run
+(``+test=reset_core,reset_behind,reset_twice,reset_hold,reset_edge,reset_random,reset_disabled``).
 Each test of the list starts from both resets at their minimum lengths, and
 each can still be run alone. ``reset_twice`` runs the workload case in frames
 of three bands. The case's expected beats still hold, because a band's output
@@ -164,18 +175,18 @@ Coverage and mutants
 --------------------
 
 ``signoff`` measures line and branch coverage over the bench runs and draws
-mutants from the RTL. Both pass their bars at three lanes. One mutant
-survives, the loss of the reset term in the clock-gate enable of one output
-FIFO entry. No test can catch it, because the entry is data, and the FIFO's
-pointers, which are reset, decide whether it is read.
+mutants from the RTL. Both pass their bars at three lanes. The runs cover
+all 650 lines and 211 branches. They catch all 30 mutants of the general
+draw and 19 of the 20 in control logic, where two others were proved
+equivalent. The one that survives is the loss of the reset term in the
+clock-gate enable of one output FIFO entry. No test can catch it, because the
+entry is data, and the FIFO's pointers, which are reset, decide whether it is
+read.
 
-The mutant that removes the reset of the beat counter in ``sxe_stream_in``
-(``taken``) is caught by ``reset_hold``. A frame input that finds its
-``tuser`` beat outside the load phase after a core reset keeps the beat in
-its port register, with the index read from ``taken`` before any
-``load_start``. Without the reset, that index is the count reached in the
-band that the reset cut off, so the beat is written to the wrong word and
-word 0 keeps the old band's pixels.
+A mutant that removes ``reset`` from the clear of the beat counter in
+``sxe_stream_in`` (``taken``) cannot be caught either. An input is ready only
+in the load phase, so ``load_start`` always clears the count before the port
+can take a beat. A copy of the RTL with that change passes all twelve runs.
 
 Four-state reset check
 ----------------------

@@ -1478,37 +1478,80 @@ module sxe_tb;
     ctl_rst_n = 1;
   endtask
 
-  // Wait until both frame inputs hold the first beat of a band with tready low
-  task automatic wait_frame_hold(longint band, int timeout, string what);
-    longint start;
+  // Watch the inputs while ENABLE is clear after a reset
+  task automatic wait_disabled(int cycles, string what);
     longint left_taken;
     longint hist_taken;
     longint field_taken;
-    start = cycle;
-    while (u_left_source.last_tuser_beat < band * BAND_BEATS || u_hist_source.last_tuser_beat < band * BAND_BEATS) begin
-      if (cycle - start > timeout) begin
-        finish_fail($sformatf("%s: frame inputs never took the first beat of band %0d", what, band));
-      end
-      next_sample();
-    end
+    logic [31:0] data;
+    logic [31:0] first_status;
+    bit offered [3];
+    bit ready_seen;
+    bit watching;
+    int reads;
+    int wrong_reads;
+    int errors_before;
+    errors_before = errors;
     left_taken = u_left_source.accepted;
     hist_taken = u_hist_source.accepted;
     field_taken = u_field_source.accepted;
-    repeat (64) begin
-      next_sample();
-      if (s_axis_left_tready || s_axis_hist_tready || s_axis_field_tready) begin
-        error($sformatf("%s: an input is ready with ENABLE clear after taking band %0d's first beat", what, band));
+    ready_seen = 0;
+    offered = '{0, 0, 0};
+    watching = 1;
+    reads = 0;
+    wrong_reads = 0;
+    $display("cycle %0d: %s: ENABLE clear, inputs watched for %0d cycles", cycle, what, cycles);
+
+    // Sample the handshakes every cycle and read STATUS meanwhile
+    fork
+      begin
+        repeat (cycles) begin
+          next_sample();
+          if (!ready_seen && (s_axis_left_tready || s_axis_hist_tready || s_axis_field_tready)) begin
+            ready_seen = 1;
+            error($sformatf("%s: input ready with ENABLE clear (left %0b, history %0b, field %0b)", what,
+                            s_axis_left_tready, s_axis_hist_tready, s_axis_field_tready));
+          end
+          offered[0] |= s_axis_left_tvalid;
+          offered[1] |= s_axis_hist_tvalid;
+          offered[2] |= s_axis_field_tvalid;
+        end
+        watching = 0;
+      end
+      begin
+        while (watching) begin
+          axil_read(STATUS, data);
+          reads++;
+          if (data !== RESYNC) begin
+            if (wrong_reads == 0) begin
+              first_status = data;
+            end
+            wrong_reads++;
+          end
+        end
+      end
+    join
+
+    // Check what the window saw
+    if (wrong_reads > 0) begin
+      error($sformatf("%s: STATUS read %08h in %0d of %0d reads with ENABLE clear, expected RESYNC alone (%08h)", what,
+                      first_status, wrong_reads, reads, RESYNC));
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (!offered[k]) begin
+        error($sformatf("%s: the %s source offered no beat, so the window shows nothing", what, source_name(k)));
       end
     end
-    if (u_left_source.accepted != left_taken || u_hist_source.accepted != hist_taken || u_field_source.accepted != field_taken) begin
-      error($sformatf("%s: inputs took beats while the first beat of band %0d was held", what, band));
+    if (u_left_source.accepted != left_taken || u_hist_source.accepted != hist_taken
+        || u_field_source.accepted != field_taken) begin
+      error($sformatf("%s: inputs took beats with ENABLE clear (left %0d to %0d, history %0d to %0d, field %0d to %0d)", what,
+                      left_taken, u_left_source.accepted, hist_taken, u_hist_source.accepted,
+                      field_taken, u_field_source.accepted));
     end
-    if (u_left_source.last_tuser_beat != band * BAND_BEATS || u_hist_source.last_tuser_beat != band * BAND_BEATS) begin
-      error($sformatf("%s: frame inputs passed the first beat of band %0d", what, band));
+    if (errors == errors_before) begin
+      $display("cycle %0d: %s: no input ready or taken in %0d cycles while all three sources offered, STATUS RESYNC in %0d reads (left %0d, history %0d, field %0d beats taken)",
+               cycle, what, cycles, reads, left_taken, hist_taken, field_taken);
     end
-    expect_register(STATUS, RESYNC, $sformatf("%s: STATUS while band %0d's first beat is held", what, band));
-    $display("cycle %0d: %s: left and history hold the first beat of band %0d, no input ready for 64 cycles (left %0d, history %0d, field %0d beats taken)",
-             cycle, what, band, left_taken, hist_taken, field_taken);
   endtask
 
   // Core reset while the field input is one band behind the frame inputs, then
@@ -1635,7 +1678,7 @@ module sxe_tb;
     $display("cycle %0d: frames 2 and 3 checked on both outputs", cycle);
   endtask
 
-  // Resets in mid-load with ENABLE clear after them, so each frame input holds its first beat
+  // Resets in mid-load with ENABLE clear after them, so no input is ready until ENABLE is set
   task automatic test_reset_hold();
     load_case("frames");
     configure_frame(0, 1);
@@ -1649,9 +1692,9 @@ module sxe_tb;
     $display("cycle %0d: rst_n and ctl_rst_n asserted together while band 1 loads, left beat %0d",
              cycle, u_left_source.next_beat);
     reset_together();
+    wait_disabled(400, "after both resets");
     check_defaults("registers after both resets");
     check_counters_zero("counters after both resets");
-    wait_frame_hold(2, 4000, "after both resets");
 
     // Program band 2 and enable
     expect_outputs_from(2);
@@ -1673,9 +1716,9 @@ module sxe_tb;
     $display("cycle %0d: rst_n asserted alone with ENABLE clear while band 4 loads, left beat %0d",
              cycle, u_left_source.next_beat);
     core_reset(8);
+    wait_disabled(400, "after the core reset");
     expect_register(FRAME_SIZE, frame_size_word(), "FRAME_SIZE after the core reset");
     check_counters_zero("counters after the core reset");
-    wait_frame_hold(5, 4000, "after the core reset");
 
     // Program band 5 and enable
     expect_outputs_from(5);

@@ -459,7 +459,7 @@ proc sxe_access_nets {log_file} {
     if {![string match *DRT-1231* $line]} {
       continue
     }
-    foreach word [regexp -all -inline {\S+/\S+} $line] {
+    foreach word [regexp -all -inline {\S+/\S+} [string map {\\ {}} $line]] {
       set word [string trimright $word ".,;:)"]
       set split [string last / $word]
       set inst [$block findInst [string range $word 0 [expr {$split - 1}]]]
@@ -630,33 +630,59 @@ proc sxe_check_release {markers} {
 # wires and every other net keeps its wires as regular wires without
 # guides, so that the detailed router holds the new wires to every rule
 # against them, corner spacing included, and moves nothing else. Their new
-# wires come back as in the held-wire passes. A session that stops (on
-# DRT-1231, say) leaves the held-wire result as it was.
+# wires come back as in the held-wire passes. A session that stops on
+# DRT-1231 names a pin of a net that kept its wires (run r20 stopped twice
+# on a scan input), so that net joins the named ones and the session runs
+# again, up to three times. A session that stops otherwise, or a third
+# time, leaves the held-wire result as it was.
 proc sxe_route_marked {stem markers} {
   global changed
   set block [ord::get_db_block]
   set names [sxe_check_release $markers]
   set start [clock seconds]
   write_db $stem.odb
-  set handle [open $stem.names w]
-  puts $handle [join $names "\n"]
-  close $handle
   set ::env(SXE_MARKED_ODB) $stem.odb
   set ::env(SXE_MARKED_NAMES) $stem.names
   set ::env(SXE_MARKED_DRC) $stem.drc
   set ::env(SXE_MARKED_ROUTED) $stem.routed.def
   set ::env(SXE_MARKED_ITERATIONS) $::env(SXE_ECO_MARKED_ITERATIONS)
-  file delete -force $stem.drc $stem.routed.def
-  catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
-    $::env(SXE_FLOW_DIR)/eco_marked.tcl > $stem.log 2>@1}
-  file delete -force $stem.odb
-  set handle [open $stem.log]
-  set text [read $handle]
-  close $handle
-  if {[string first "eco marked: done" $text] < 0} {
-    utl::warn FLW 996 "eco: the route of the marked nets did not finish, see $stem.log; the held-wire result stays"
-    return 0
+  for {set attempt 1} {1} {incr attempt} {
+    set handle [open $stem.names w]
+    puts $handle [join $names "\n"]
+    close $handle
+    file delete -force $stem.drc $stem.routed.def
+    catch {exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+      $::env(SXE_FLOW_DIR)/eco_marked.tcl > $stem.log 2>@1}
+    set handle [open $stem.log]
+    set text [read $handle]
+    close $handle
+    if {[string first "eco marked: done" $text] >= 0} {
+      break
+    }
+    set access [dict keys [sxe_access_nets $stem.log]]
+    set added {}
+    foreach name $access {
+      if {[lsearch -exact $names $name] < 0} {
+        lappend added $name
+      }
+    }
+    if {$attempt >= 3 || ![llength $added]} {
+      file delete -force $stem.odb
+      utl::warn FLW 996 "eco: the route of the marked nets did not finish in attempt $attempt, see $stem.log; the held-wire result stays"
+      return 0
+    }
+    file rename -force $stem.log $stem.$attempt.log
+    lappend names {*}$added
+    utl::warn FLW 996 "eco: the route of the marked nets stopped on DRT-1231 in attempt $attempt, [llength $added] nets added: $added"
   }
+  file delete -force $stem.odb
+
+  # Keep the named nets' held-wire result, to put back if the new wires
+  # leave more markers
+  write_def $stem.before.def
+  exec python3 $::env(SXE_FLOW_DIR)/eco_hold.py splice $stem.before.def $stem.restore.def $stem.names >@ stdout
+  file delete -force $stem.before.def
+
   exec python3 $::env(SXE_FLOW_DIR)/eco_hold.py splice $stem.routed.def $stem.splice.def $stem.names >@ stdout
   foreach name $names {
     set net [$block findNet $name]
@@ -676,6 +702,19 @@ proc sxe_route_marked {stem markers} {
   }
   utl::info FLW 996 "eco: [llength $names] nets of the router's check markers routed in the ECO's database in [expr {[clock seconds] - $start}] s, [llength [sxe_scratch_markers $stem.drc]] nets named by its own markers"
   return 1
+}
+
+# Put back the held-wire result of the nets that sxe_route_marked routed
+proc sxe_restore_marked {stem} {
+  set block [ord::get_db_block]
+  set handle [open $stem.names]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach name $names {
+    sxe_unroute [list [$block findNet $name]]
+  }
+  read_def -floorplan_initialize $stem.restore.def
+  utl::warn FLW 996 "eco: the held-wire result of [llength $names] marked nets is put back"
 }
 
 # Passes of the held-wire route
@@ -779,6 +818,7 @@ proc sxe_route_held {step out} {
       utl::warn FLW 996 "eco: the router's check names [llength $markers] markers with a routed-again net: $counts"
       if {$checks >= $::env(SXE_ECO_CHECK_ROUNDS)} {
         if {$::env(SXE_ECO_MARKED_ITERATIONS) > 0 && [sxe_route_marked $stem.marked $markers]} {
+          set held_markers [llength $markers]
           set markers [sxe_router_check $stem.marked_check]
           if {![llength $markers]} {
             utl::info FLW 996 "eco: the router's check is clean after the route of the marked nets"
@@ -789,6 +829,9 @@ proc sxe_route_held {step out} {
             dict incr counts [lindex $marker 0]
           }
           utl::warn FLW 996 "eco: after the route of the marked nets the router's check names [llength $markers] markers with a routed-again net: $counts"
+          if {[llength $markers] >= $held_markers} {
+            sxe_restore_marked $stem.marked
+          }
         }
         utl::warn FLW 996 "eco: markers of the router's check left after $checks checks; sign-off judges them"
         return 1
@@ -802,15 +845,29 @@ proc sxe_route_held {step out} {
       utl::info FLW 996 "eco: [llength $released] nets of the router's check markers released"
       continue
     }
+    # Release the markers' nets, but a clock net only when a pass's markers
+    # name no other net, so that the clock's wires stay as built
     incr marked
     set released {}
+    set clocks {}
     foreach name $names {
       set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed $name $net
-        sxe_unroute [list $net]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend clocks $name
+      } else {
         lappend released $name
       }
+    }
+    if {![llength $released]} {
+      set released $clocks
+    }
+    foreach name $released {
+      set net [$block findNet $name]
+      dict set changed $name $net
+      sxe_unroute [list $net]
     }
     utl::warn FLW 996 "eco: held-wire route pass $pass left markers on [llength $names] nets, [llength $released] released: [lrange $released 0 19]"
     if {![llength $released] && ![llength $marker_boxes]} {

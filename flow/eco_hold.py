@@ -13,7 +13,9 @@ hold IN.def OUT.def TECH.lef [KEEPOUT RELEASED]
     (or any layer) that touches one is not held but left without wires in
     OUT.def, and its name goes to RELEASED. The ECO puts boxes around its
     new cells, since a held wire over a new cell's pin leaves the pin
-    without access, and around the markers of a previous pass.
+    without access, and around the markers of a previous pass. Clock nets
+    are always held: routed again among held wires they lost their upper
+    layers and their insertion delay.
 
 splice IN.def OUT.def [NAMES]
     Writes OUT.def, the header and NETS section of IN.def (the routed scratch
@@ -184,7 +186,7 @@ def convert(tokens, widths, units, keepout=()):
             boxes.append(((min(xs) - reach, min(ys) - reach, max(xs) + reach, max(ys) + reach), layer))
     if not shapes and not rects:
         return None
-    if keepout and any(touches(box, keepout, layer) for box, layer in boxes):
+    if keepout and use != "CLOCK" and any(touches(box, keepout, layer) for box, layer in boxes):
         return ("release", name, unrouted(tokens))
     text = ["    - %s %s + USE %s" % (name, " ".join(connections), use)]
     for number, shape in enumerate(shapes):

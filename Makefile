@@ -63,9 +63,13 @@ ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_L
 ECO_CHECK_ROUNDS ?= 1
 # After the last check, the nets of its markers are routed in the ECO's own
 # database, where every other wire is a regular wire, with this many
-# detailed-route iterations (0: not done); on run r19's final layout five
-# took them from 270 markers to 4 in about 32 minutes
-ECO_MARKED_ITERATIONS ?= 5
+# detailed-route iterations (0: not done). On run r19's final layout five
+# took them from 270 markers to 4 in about 32 minutes. On run r20's layout
+# the third iteration stopped on DRT-1231 at a scan input of a net that kept
+# its wires, in both timing rounds and again with that net released (a
+# different scan input), while the first two ran through and left 357
+# violations of the router's own count, so two are run.
+ECO_MARKED_ITERATIONS ?= 2
 # Final results that views and measurements read: the ECO's once it has run
 FINAL_RESULTS ?= $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(ECO_RESULTS),$(FLOW_RESULTS))
 

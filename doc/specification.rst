@@ -653,7 +653,7 @@ with that reason:
   start only when the port took its beat. Band control gains three 4-bit
   counts of frame starts and a 4-bit target, and the outline above is
   kept.
-* A later commit makes the left-eye and history streams ready only in the
+* Commit eceb7d6 makes the left-eye and history streams ready only in the
   load phase, as the field stream is. Before it, they took the frame's first
   beat outside the load phase while realigning and held it, and each
   ``rst_n`` while ``ENABLE`` was 0 dropped that beat and moved them one frame
@@ -814,7 +814,11 @@ Every other net's wires become special wiring in a scratch design
 (``flow/eco_hold.py``), which the global and detailed routers take as
 fixed shapes; nets with a wire on M1 to M3 over a new cell are released
 with the changed nets, since a held wire over a new pin leaves it without
-access. The scratch session routes them (ten iterations in the first two
+access. Clock nets are never released this way, and a pass's markers
+release a clock net only when they name no other net: on run r20 the
+held-wire route released a spare flop's leaf and split nets and routed
+them again mostly on M3 and M4, and that flop's insertion rose to 422 ps.
+The scratch session routes them (ten iterations in the first two
 passes), and ``read_def -floorplan_initialize`` gives them their new wires
 in the ECO's database and changes nothing else. Each later pass keeps the
 earlier wires and releases the nets that the previous pass's markers name
@@ -837,13 +841,19 @@ the second, and signoff's ``routing`` check 300 on the final layout.
 Routing their nets again in further held-wire passes (``ECO_CHECK_ROUNDS``
 above 1) took 291 markers only to 255. The ECO therefore routes the nets of
 the check's markers once more in a session on its own database
-(``flow/eco_marked.tcl``, ``ECO_MARKED_ITERATIONS``, 5 detailed-route
+(``flow/eco_marked.tcl``, ``ECO_MARKED_ITERATIONS``, 2 detailed-route
 iterations): they lose their wires and every other net keeps its wires as
 regular wires without guides, so that the router holds the new wires to
 every rule against them and moves nothing else. On run r19's final layout
 that route took the markers with a routed-again net from 270 to 4 in about
-32 minutes, and the check runs again after it. No sign-off run has yet
-judged a layout made this way.
+32 minutes, and the check runs again after it. If the check then names at
+least as many markers as before, the held-wire wires of those nets are put
+back. A session that stops on DRT-1231 (a pin without access point) names a
+pin of a net that kept its wires. That net joins the named ones and the
+session runs again, up to three times. Run r20's session stopped in its
+third iteration on a scan input in both timing rounds, and so did a session
+on its final layout with that input's net released, so two iterations are
+run.
 
 The timing step runs again on its own result, on its own extracted
 parasitics and without further clock lifts, until setup and hold are met

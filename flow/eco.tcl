@@ -845,29 +845,15 @@ proc sxe_route_held {step out} {
       utl::info FLW 996 "eco: [llength $released] nets of the router's check markers released"
       continue
     }
-    # Release the markers' nets, but a clock net only when a pass's markers
-    # name no other net, so that the clock's wires stay as built
     incr marked
     set released {}
-    set clocks {}
     foreach name $names {
       set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      if {[$net getSigType] eq "CLOCK"} {
-        lappend clocks $name
-      } else {
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed $name $net
+        sxe_unroute [list $net]
         lappend released $name
       }
-    }
-    if {![llength $released]} {
-      set released $clocks
-    }
-    foreach name $released {
-      set net [$block findNet $name]
-      dict set changed $name $net
-      sxe_unroute [list $net]
     }
     utl::warn FLW 996 "eco: held-wire route pass $pass left markers on [llength $names] nets, [llength $released] released: [lrange $released 0 19]"
     if {![llength $released] && ![llength $marker_boxes]} {

@@ -13,9 +13,10 @@ hold IN.def OUT.def TECH.lef [KEEPOUT RELEASED]
     (or any layer) that touches one is not held but left without wires in
     OUT.def, and its name goes to RELEASED. The ECO puts boxes around its
     new cells, since a held wire over a new cell's pin leaves the pin
-    without access, and around the markers of a previous pass. Clock nets
-    are always held: routed again among held wires they lost their upper
-    layers and their insertion delay.
+    without access, and around the markers of a previous pass. A box that
+    holds on every layer (a marker's) never releases a clock net: run r20
+    released a spare flop's leaf and split nets that way, by their M5 wires
+    within 1 um of a marker, and routed them again on M3 and M4.
 
 splice IN.def OUT.def [NAMES]
     Writes OUT.def, the header and NETS section of IN.def (the routed scratch
@@ -89,9 +90,11 @@ def statements(lines):
 LOW_LAYERS = ("M1", "M2", "M3")
 
 
-def touches(box, keepout, layer):
+def touches(box, keepout, layer, clock=False):
     x1, y1, x2, y2 = box
     for k in keepout:
+        if clock and k[4]:
+            continue
         if (k[4] or layer in LOW_LAYERS) and x1 <= k[2] and k[0] <= x2 and y1 <= k[3] and k[1] <= y2:
             return True
     return False
@@ -186,7 +189,7 @@ def convert(tokens, widths, units, keepout=()):
             boxes.append(((min(xs) - reach, min(ys) - reach, max(xs) + reach, max(ys) + reach), layer))
     if not shapes and not rects:
         return None
-    if keepout and use != "CLOCK" and any(touches(box, keepout, layer) for box, layer in boxes):
+    if keepout and any(touches(box, keepout, layer, use == "CLOCK") for box, layer in boxes):
         return ("release", name, unrouted(tokens))
     text = ["    - %s %s + USE %s" % (name, " ".join(connections), use)]
     for number, shape in enumerate(shapes):

@@ -814,16 +814,17 @@ Every other net's wires become special wiring in a scratch design
 (``flow/eco_hold.py``), which the global and detailed routers take as
 fixed shapes; nets with a wire on M1 to M3 over a new cell are released
 with the changed nets, since a held wire over a new pin leaves it without
-access. Clock nets are never released this way, and a pass's markers
-release a clock net only when they name no other net: on run r20 the
-held-wire route released a spare flop's leaf and split nets and routed
-them again mostly on M3 and M4, and that flop's insertion rose to 422 ps.
-The scratch session routes them (ten iterations in the first two
-passes), and ``read_def -floorplan_initialize`` gives them their new wires
+access. The scratch session routes them, and ``read_def -floorplan_initialize`` gives them their new wires
 in the ECO's database and changes nothing else. Each later pass keeps the
 earlier wires and releases the nets that the previous pass's markers name
-and every net within 1 um of a marker; markers after the third pass, or a
-scratch route that stops, send the ECO to a route of the whole block
+and every net other than a clock net within 1 um of a marker. On run r20
+those boxes released 31 clock nets by their upper-layer wires, among them a
+spare flop's leaf and split nets, which came back mostly on M3 and M4, and
+that flop's insertion rose to 422 ps. Holding every clock net instead left
+markers at pins under held clock wires that no pass cleared (run r21's
+first ECO attempt). A pass runs ten iterations, except after two passes in a
+row that left markers, when it runs to the router's end.
+Markers after twelve passes, or a scratch route that stops, send the ECO to a route of the whole block
 (``ECO_ROUTE=whole``), which moves every wire, the clock's too: on run
 r19's base it took setup, hold, slew and the port window from passing to
 misses of the size of the repair's margins. ``ECO_ROUTE=changed`` routes

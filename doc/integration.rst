@@ -9,11 +9,12 @@ edge. Eight of the nine SRAM macros stand in a row along the south edge,
 and the logic fills the band above them. The field macro stands at the
 north edge, beside the field-tile pins.
 
-The figures on this page come from run r20, the final layout of release
-1.3, as ``make signoff`` judged it (the release notes give the sign-off
-status). Release 1.3 is the first layout whose input streams realign on one
-frame after a core reset, and it keeps release 1.2's spare cells and its
-abstract with open supply straps.
+The figures on this page come from run r21's routed base, the layout of
+release 1.4, as ``signoff`` judged it (the release notes give the sign-off
+status). Release 1.4 is the first layout whose input streams are ready only
+in the load phase, and it keeps release 1.2's spare cells and its abstract
+with open supply straps. It has no timing ECO, so its slew, one port
+register's clock and the ``clk`` insertion delay miss their limits (below).
 
 Pins
 ----
@@ -28,11 +29,11 @@ edges). Positions are from the die's lower-left corner.
    * - Ports
      - Edge
      - Pins
-     - Span in run r20
+     - Span in run r21
    * - ``s_axis_left_*``
      - west
      - 132
-     - y = 87.66 to 156.01 um
+     - y = 90.25 to 156.01 um
    * - ``s_axis_hist_*``
      - west
      - 132
@@ -40,15 +41,15 @@ edges). Positions are from the die's lower-left corner.
    * - ``m_axis_left_*``
      - east
      - 132
-     - y = 102.35 to 149.58 um
+     - y = 99.76 to 150.83 um
    * - ``m_axis_right_*``
      - east
      - 132
-     - y = 101.68 to 146.51 um
+     - y = 101.29 to 145.07 um
    * - ``s_axis_field_*``
      - north
      - 68
-     - x = 112.52 to 122.22 um, beside the field macro
+     - x = 112.81 to 122.22 um, beside the field macro
    * - ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``
      - north
      - 4
@@ -60,7 +61,7 @@ edges). Positions are from the die's lower-left corner.
    * - ``scan_in``, ``scan_out``
      - south
      - 64
-     - x = 22.67 to 229.45 um, eight chains in each of the four macro channels
+     - x = 22.48 to 229.45 um, eight chains in each of the four macro channels
    * - ``scan_en``
      - south
      - 1
@@ -98,7 +99,7 @@ and ``scan_en`` is 1.
 The specification caps the insertion delay at 350 ps on ``clk`` and 420 ps
 on ``ctl_clk``, so that the block balances with the compositor and the
 display pipe. The table gives the arrival at the registers' clock pins in
-run r20, from ``make clock-report`` on the extracted layout with the
+run r21, from ``make clock-report`` on the extracted layout with the
 constraints' own port drivers and derates. Both modes give the same figures.
 The clock report does not run at TT.
 
@@ -113,34 +114,34 @@ The clock report does not run at TT.
      - Latest (ps)
    * - ``clk``
      - SS
-     - 225.2
-     - 295.9
-     - 422.2
+     - 218.4
+     - 289.7
+     - 379.5
    * - ``clk``
      - FF
-     - 145.3
-     - 202.1
-     - 313.0
+     - 137.6
+     - 195.7
+     - 280.9
    * - ``ctl_clk``
      - SS
-     - 302.3
-     - 310.0
-     - 313.4
+     - 281.3
+     - 289.0
+     - 293.0
    * - ``ctl_clk``
      - FF
-     - 190.0
-     - 195.4
-     - 198.0
+     - 176.6
+     - 182.3
+     - 185.6
 
 The earliest ``clk`` pin at both corners is an SRAM clock pin. The latest
-is a spare flop, ``spare_84_sdfhx1_0``, whose clock nets the timing ECO
-routed again, and which misses the 350 ps cap at SS (the release notes'
-open items). ``ctl_clk`` is delayed at its pin so that its registers' mean
+is a spare flop, ``spare_74_sdfhx1_0``, on a leaf-buffer split, which
+misses the 350 ps cap at SS because the timing ECO that lifts such splits
+did not run on this layout (the release notes' open items). ``ctl_clk`` is delayed at its pin so that its registers' mean
 arrival meets that of ``clk``.
 
 Port budgets count from the mean clock arrival at the block's registers as
 ``signoff`` measures it. To balance your clock against the block, use these
-means from the sign-off run of run r20:
+means from the sign-off run of run r21:
 
 .. list-table::
    :header-rows: 1
@@ -151,13 +152,13 @@ means from the sign-off run of run r20:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 275.1
-     - 217.5
-     - 188.1
+     - 269.5
+     - 211.8
+     - 182.3
    * - ``ctl_clk``
-     - 291.3
-     - 221.3
-     - 184.0
+     - 271.4
+     - 206.1
+     - 171.5
 
 Resets
 ------
@@ -237,8 +238,9 @@ of hold uncertainty.
 
 Every input is captured in a flop beside its pin and every output comes from
 one, so the block's side of a port path is short. Sign-off holds the clock
-of every port register within 47.05 ps of the mean. In run r20 the farthest
-reads 41.8 ps from the mean at SS, 28.9 ps at TT and 25.0 ps at FF.
+of every port register within 47.05 ps of the mean. In run r21 the farthest
+reads 52.7 ps from the mean at SS, outside the window (one lane register of
+a bilinear filter), 46.4 ps at TT and 43.0 ps at FF.
 
 Power
 -----
@@ -284,7 +286,7 @@ If your bump map differs, the drop below does not hold, and the block must
 be analysed again with your sites.
 
 The specification allows a static drop of 3% of the supply on each rail,
-and the drops of the SoC grid and the block add. In run r20 the block's own
+and the drops of the SoC grid and the block add. In run r21 the block's own
 drop, at the typical corner (0.7 V) on the full-load workload, takes the
 following share of that budget:
 
@@ -298,22 +300,22 @@ following share of that budget:
      - Left for the SoC
      - Worst point
    * - ``VDD``
-     - 2.37% (16.6 mV)
-     - 79%
-     - 0.63%
-     - a ``clk`` leaf buffer at (220.8, 57.0) um
+     - 2.12% (14.8 mV)
+     - 71%
+     - 0.88%
+     - a ``clk`` leaf buffer at (65.3, 69.9) um
    * - ``VSS``
-     - 2.23% (15.6 mV)
-     - 74%
-     - 0.77%
+     - 2.24% (15.7 mV)
+     - 75%
+     - 0.76%
      - an SRAM macro at (10.5, 44.1) um
 
-These drops are estimates. They were computed at 67.41 mW, in which each
+These drops are estimates. They were computed at 67.27 mW, in which each
 SRAM macro counts with its typical-only view's power plus the
 specification's assumed 3.5 mW, so they err high. ``make power-check`` gives
 the full-load power with the assumed 3.5 mW in place of the views' figure.
 
-The table gives the power of run r20 from ``make power-check``, with
+The table gives the power of run r21 from ``make power-check``, with
 extracted parasitics at the typical corner and the testbench's sustained
 workload, idle and partial-load activity. Figures that include the macros
 rest on the specification's assumed 3.5 mW for each and are estimates.
@@ -327,24 +329,24 @@ rest on the specification's assumed 3.5 mW for each and are estimates.
      - Of full load
      - Limit
    * - Full load
-     - 24.49 mW
+     - 24.59 mW
      - 100%
      -
    * - Idle
-     - 3.33 mW
-     - 13.6%
+     - 3.18 mW
+     - 12.9%
      - at most 15%
    * - Partial load
-     - 14.08 mW
-     - 57.5%
+     - 14.06 mW
+     - 57.2%
      - at most 60%
    * - Sources valid in half the cycles at random (information)
-     - 19.84 mW
-     - 81.0%
+     - 19.88 mW
+     - 80.8%
      -
 
-At full load the block draws 56.36 mW with the nine macros at 3.5 mW each
-and the 0.37 mW of the nets that the macros drive.
+At full load the block draws 56.45 mW with the nine macros at 3.5 mW each
+and the 0.35 mW of the nets that the macros drive.
 
 SRAM models
 -----------

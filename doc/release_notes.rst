@@ -1,4 +1,4 @@
-Release notes, sxe 1.3
+Release notes, sxe 1.4
 ======================
 
 ``sxe`` is the stereo-shared frame extrapolation engine of a headset display
@@ -11,47 +11,51 @@ stage and full scan. The specification gives the function, the interface
 description the ports and registers, and the integration notes what you
 need to place and time the block.
 
-Release 1.3 is the layout of run r20, built from the sources with the spare
-cells, the clock stage and the two-round timing ECO of release 1.2's
-successor flow. It is not signed off: ``routing`` and ``drc`` stay open on corner-spacing markers of the ECO's route, and ``clk`` insertion misses its cap at a spare flop (below). Release 1.1 stays the last signed-off release.
+Release 1.4 is the routed base of run r21, without the timing ECO. It is
+not signed off: slew at 80 pins, one port register's clock, clock-pin slew
+at 10 pins and ``clk`` insertion miss their limits, because the ECO that
+repairs them on the routed base did not finish (below). Routing and DRC are
+clean. Release 1.1 stays the last signed-off release.
 
-What changed from release 1.2
+What changed from release 1.3
 -----------------------------
 
-* Realignment after a core reset. The three input streams now realign on
-  one frame, the first whose first beat none of them had taken before the
-  reset. Before, each stream took its own next beat with ``tuser``, so a
-  stream whose source was behind (or two resets within one frame time)
-  left the field one frame out of step with the frames until the next
-  reset. Sources may run on through ``rst_n`` alone from any point. Sources
-  that restart at a frame start must be reset with both resets together
+* Input streams take beats only in the load phase. Before, after a core
+  reset the left-eye and history streams took the first beat of the frame
+  that the streams realign on outside the load phase and held it, while the
+  field stream waited for the load phase. Each ``rst_n`` while ``ENABLE``
+  was 0 then moved left and history one frame further from the field, and
+  after 8 such resets the field was computed from another frame. Now no
+  input is ready outside the load phase, so resets with ``ENABLE`` clear
+  move no stream, and your sources wait until ``ENABLE`` is set
   (specification, clocks, resets and modes).
-* Shift-mode timing. The shift constraints leave ``scan_en`` free, so that
-  every flop behind a clock gate is timed at the shift period. Before, the
-  case value on ``scan_en`` stopped the clock at every gate, and only the
-  ungated flops and the ports were timed in shift mode.
-* Flow. Clock nets route on M5 to M7, and the timing ECO routes only the
-  nets that it changes, around the other wires held as special wiring, in
-  up to two rounds, and then routes the nets of the router's own markers in
-  its own database.
-* The interface and the specification now state when each input stream is
-  ready while it realigns, ``STATUS``'s reset value and bits, a read after
-  a write before its response, an output beat in the cycle that ``rst_n``
-  asserts, the band period's hand-over cycles, the reference workload and
-  the sign of disparity.
+* ``tuser`` on an input must mark the first beat of every frame and no
+  other beat. Each stream counts these beats in every transfer, and the
+  counts realign the streams after a core reset (specification, bands,
+  frames and the load phase).
+* Flow. The ECO's held-wire route no longer releases clock nets by the
+  1 um boxes around its markers, and its route of the marked nets runs two
+  iterations, retries a stop on DRT-1231 with that pin's net and puts the
+  held-wire wires back when it leaves more markers. The ECO did not finish
+  on this layout, so none of this is in the release.
 
 Open items
 ----------
 
-* Routing and DRC. The held-wire ECO leaves corner-spacing violations
-  between the wires that it routes and the wires that it holds (signoff
-  ``routing`` 412 markers: M2 128, M3 280, M4 4, ``drc`` 152 on the 84 windows that it ran: M2.S.6 46, M3.S.6 106). The ECO's last step, which
-  routes the marked nets in its own database, stopped in both timing rounds
-  on DRT-1231 at a pin whose net it had not released, and the held-wire
-  result stayed.
-* ``clk`` insertion at SS is 422.2 ps at a spare flop, against 350 ps,
-  because the held-wire route moved that flop's leaf and split nets onto
-  lower layers.
+* Slew (signoff ``electrical``). 80 pins exceed 320 ps at SS (worst
+  381.6 ps), 33 at TT and 48 at FF (worst 393.7 ps), in both modes. The
+  timing ECO repairs such pins on the routed base, and its held-wire route
+  did not converge in the field load's clock-gate area.
+* Clocks (signoff ``clocks``). One ``clk`` port register sits 52.7 ps from
+  the mean at SS, against the 47.05 ps window, and 10 clock pins of the
+  left-eye input's index register have 81.7 ps of slew at TT, against
+  60 ps.
+* ``clk`` insertion at SS is 379.5 ps at a spare flop, against 350 ps
+  (``make clock-report``). The ECO's lift of the 12 latest leaf buffers
+  estimated 339.2 ps.
+* No ``make signoff`` has run on this layout, because that target runs the
+  ECO first, and no sign-off run started from an empty build folder at the
+  judged commit (below).
 
 Views
 -----
@@ -68,24 +72,22 @@ them is an estimate.
 Sign-off status
 ---------------
 
-The whole ``signoff`` run on run r20's ECO layout, with ``--record``, at
-commit 7c07b91 ended::
+``signoff run`` on run r21's routed base, with ``--record``, at commit
+e83315a ended::
 
-  SIGNOFF OPEN sxe (not signed off): 28 passed; open: routing, drc; not applicable: antenna, levels, faults, record
+  SIGNOFF OPEN sxe (not signed off): 28 passed; open: clocks, electrical; not applicable: antenna, levels, faults, record
 
-``routing``, ``drc`` and ``make clock-report`` (``clk`` insertion 422.2 ps)
-stand in ``signoff/pending``. Every other group passed, among them
-``slack`` (setup +8.4 ps at SS, hold +7.9 ps at FF and +18.1 ps at TT, in
-both modes), ``clocks`` (every port register within its window, clock-pin
-slew 58.4 ps at TT), ``electrical``, ``crossings``, ``frozen`` (ports,
-pins, pin order, outline, logic and placement kept against the routed
-base; 228 cells added, 4 resized, none moved or removed, 1,786 nets
-rerouted), ``equiv``, ``rtl``, ``gatesim``, ``lvs``, ``ir`` (2.37%),
-``bench``, ``coverage``, ``mutants`` and ``rebuilt``. ``record`` wrote the
-run's figures to ``runs/signoff.csv``. The project's checks ``x-check``, ``scan-check``,
-``cell-check``, ``power-check`` (idle 13.6%, partial load 57.5%) and
-``floorplan-check`` passed, and ``make clock-report`` failed on ``clk``
-insertion.
+``clocks``, ``electrical`` and ``make clock-report`` (``clk`` insertion
+379.5 ps) stand in ``signoff/pending``. Every other group passed, among
+them ``routing`` (no violation) and ``drc``, ``slack`` (setup +0.3 ps at
+SS, hold +2.2 ps at FF and +21.1 ps at TT, in both modes), ``crossings``,
+``equiv``, ``rtl``, ``gatesim``, ``lvs``, ``ir`` (2.12% VDD, 2.24% VSS),
+``power`` (67.27 mW), ``bench``, ``coverage``, ``mutants`` and
+``rebuilt``. ``frozen`` compares the base with itself here and reports no
+change. ``record`` wrote the run's figures to ``runs/signoff.csv``. The
+project's checks ``x-check``, ``scan-check``, ``cell-check``,
+``power-check`` (idle 12.9%, partial load 57.2%) and ``floorplan-check``
+passed, and ``make clock-report`` failed on ``clk`` insertion.
 
 Rebuilding
 ----------
@@ -96,9 +98,11 @@ two-round ECO, and builds the views. It then runs the whole ``signoff`` on
 the ECO's layout and the project's checks (clock report, four-state reset
 run, scan, cell shares, power ratios and floorplan). Every step runs, and
 the target ends with ``make signoff: PASS`` only when all of them pass. Run
-r20's stages were built from an empty build folder at commit 159ce43 in 4
-hours 15 minutes on 8 threads, and judged at commit 7c07b91, which changes
-only the bench, the documents, the committed views and the shift
-constraints. Of these only the shift constraints reach the flow, in the
-placement gate, which ran again and passed, and in the views. Release 1.1 rebuilds
-from commit 8a68343, and release 1.2 was judged at commit ce6842c.
+r21's base stages were built from an empty build folder at commit 2c8f780
+in 68 minutes on 12 threads (``NUM_CORES=12``). Its ECO, run again at
+commit bc18d0c, was stopped, and ``make views`` and ``signoff run -D
+variant=base`` judged the base at commit e83315a. Between those commits
+only the ECO's scripts, the committed views, the pending rows and documents
+changed, and no base stage reads them. Release 1.3 was judged at commit
+7c07b91, release 1.2 at commit ce6842c, and release 1.1 rebuilds from
+commit 8a68343.

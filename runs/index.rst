@@ -188,3 +188,12 @@ the SRAM views are estimates, because those views are typical only.
      - 0 (base), 412 corner spacing (ECO)
      - 9,623
      - 60,115 synthesized, 68,836 placed with the spares
+   * - `r21 <r21_release.rst>`_ (release 1.4: input streams ready only in the load phase; the ECO did not finish)
+     - routed base from an empty build folder at commit 2c8f780 on 12 threads; two ECO attempts stopped in the held-wire route; the base judged by ``signoff run --record`` at commit e83315a, SIGNOFF OPEN (clocks and electrical open; ``clk`` insertion 379.5 ps at a spare flop)
+     - 0.3 (base)
+     - 0, 0
+     - 2.2 (base)
+     - 0
+     - 0 (base)
+     - 9,620
+     - 60,117 synthesized, 68,772 placed with the spares

@@ -241,10 +241,14 @@ route-trial:
 # and the target fails if any of them failed. From a clean checkout every
 # stage is built; in a kept build folder a stage is built again when the
 # content of one of its inputs has changed (scripts/restamp.sh).
+# ECO=0 leaves the timing ECO out and judges the routed base.
+ECO ?= 1
+
 signoff:
 	$(MAKE) --no-print-directory final FLOW_WORK=$(FLOW_WORK)
 	@status=0; \
-	$(MAKE) --no-print-directory eco FLOW_WORK=$(FLOW_WORK) || status=1; \
+	if [ "$(ECO)" = 1 ]; then $(MAKE) --no-print-directory eco FLOW_WORK=$(FLOW_WORK) || status=1; \
+	else echo "make signoff: ECO=0, the timing ECO is left out"; fi; \
 	variant=base; [ -f $(ECO_RESULTS)/6_final.odb ] && variant=eco; \
 	$(MAKE) --no-print-directory views FLOW_WORK=$(FLOW_WORK) || status=1; \
 	echo "make signoff: judging the $$variant variant"; \

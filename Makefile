@@ -241,8 +241,9 @@ route-trial:
 # and the target fails if any of them failed. From a clean checkout every
 # stage is built; in a kept build folder a stage is built again when the
 # content of one of its inputs has changed (scripts/restamp.sh).
-# ECO=0 leaves the timing ECO out and judges the routed base.
-ECO ?= 1
+# By default the routed base is judged; ECO=1 runs the timing ECO on it
+# first (make eco) and judges the ECO's layout.
+ECO ?= 0
 
 signoff:
 	$(MAKE) --no-print-directory final FLOW_WORK=$(FLOW_WORK)

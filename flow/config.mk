@@ -142,7 +142,15 @@ export SXE_CLOCK_LATE         = 355
 export SXE_CLOCK_TARGET       = 335
 export SXE_CLOCK_LEAF_LATE    = 352
 export SXE_PORT_CLOCK_MARGIN  = 12
+# Registers whose centre lies further than this many um from their clock
+# buffer get a buffer of their own
+export SXE_CLOCK_FAR          = 50
 export HOLD_SLACK_MARGIN      = 15
+# Slew repair at placement and global route aims this many percent under the
+# limit: global-route parasitics under-read the routed wires, and run r21's
+# routed base had 80 pins up to 19% over the 320 ps limit at SS (long scan
+# and capture-flop nets driven by SDFHx1, and a 102-load net of a BUFx10)
+export SLEW_MARGIN            = 20
 export SETUP_SLACK_MARGIN     = 0
 
 # Skip the stock metrics reports. Once the tree is built, scan_en reaches the
@@ -151,6 +159,8 @@ export SETUP_SLACK_MARGIN     = 0
 export SKIP_REPORT_METRICS    = 1
 
 # Global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL   = $(SXE_FLOW_DIR)/global_route_prepare.tcl
+export SXE_GRT_HOLD_MARGIN    = 20
 export POST_GLOBAL_ROUTE_TCL  = $(SXE_FLOW_DIR)/global_route_report.tcl
 
 # The kit's LEFs carry no antenna rules, so antenna repair has nothing to

@@ -110,6 +110,52 @@ foreach net [$block getNets] {
 }
 utl::info FLW 965 "cts: $split_nets leaf clock nets crossing the macro row split with $split_buffers buffers"
 
+# Buffer registers that lie far from their clock buffer
+# The tree builder can hang a few registers on a branch buffer that stands
+# far from them: in run r21 ten registers of u_left_in's index sat 61 um
+# from the BUFx24 that clocked them, and their clock pins read 81.7 ps of
+# slew at TT once routed, against 60 ps. Where the registers' centre lies
+# more than SXE_CLOCK_FAR um from the driver, they get a buffer of their
+# own at that centre.
+set far_nets 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" \
+        || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend pins [get_pins [$inst getName]/CLK]
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  if {[llength $pins] < 2} {
+    continue
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  set box [[$driver getInst] getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
+  if {$distance <= $::env(SXE_CLOCK_FAR)} {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(SXE_CLOCK_SPLIT_CELL) -load_pins $pins -location [list $x $y] \
+    -buffer_name clkfar -net_name clkfar
+  [[lindex [sta::sta_to_db_pin [lindex $pins 0]] 0] getNet] setSigType CLOCK
+  utl::info FLW 967 [format "cts: %d registers of %s lie %.1f um from its driver and get a buffer" \
+    [llength $pins] [$net getName] $distance]
+  incr far_nets
+}
+utl::info FLW 967 "cts: $far_nets clock nets with far registers buffered"
+
 # Move each clock's root buffer to its pin
 # The tree builder puts the root at the centre of its sinks, so the port's
 # outside driver charged about 150 um of wire (52 ps in run r10's trials).
@@ -157,22 +203,48 @@ sxe_port_clock_report "cts before moves"
 # moves on extracted parasitics, took it to 342.1 ps once routed, while a
 # fresh global route after the same gate lifts in run r18's trials read a
 # few ps later than before them.
+# Each round of lifts is judged on a fresh global route of the clock
+# A lift's estimate leaves out the wire that the new connection adds and the
+# load that it puts on the higher net. In run r21 the leaf lifts moved four
+# spare flops' split buffers onto one net of clk's tree with estimates of
+# 272 to 277 ps, and after the leaf and port rounds the latest register was
+# a spare flop below that net at 398.8 ps, against 364.2 ps after the gate
+# lifts. A lift that does not bring its own register or gate 3 ps earlier
+# is undone, and if the latest register of clk is then still later than
+# before the round, the whole round is.
+proc sxe_judge_round {label before} {
+  sxe_clock_route
+  lassign [sxe_check_moves] kept undone
+  set after [lindex [sxe_insertion clk] 3]
+  if {$after > $before} {
+    set undone [expr {$undone + [sxe_undo_moves]}]
+    set kept 0
+    sxe_clock_route
+    utl::info FLW 979 [format "cts: %s undone, the latest register read %.1f ps after them against %.1f ps before" \
+      $label $after $before]
+  }
+  utl::info FLW 978 "cts: $kept $label kept and $undone undone"
+  lappend ::sxe_kept_moves {*}$::sxe_moves
+  set ::sxe_moves {}
+  set ::sxe_checks {}
+  return $kept
+}
 set ::sxe_kept_moves {}
 set ::sxe_moves {}
 set ::sxe_checks {}
-set gates [sxe_gate_lifts $::env(SXE_CLOCK_LATE) $::env(SXE_CLOCK_TARGET)]
-sxe_clock_route
+set before [lindex [sxe_insertion clk] 3]
+sxe_gate_lifts $::env(SXE_CLOCK_LATE) $::env(SXE_CLOCK_TARGET)
+sxe_judge_round "gate lifts" $before
 sxe_insertion_report "cts after gate lifts" clk
-set leaves [sxe_late_clock_fix clk $::env(SXE_CLOCK_LEAF_LATE) [expr {$::env(SXE_CLOCK_TARGET) + 5}]]
-lappend ::sxe_kept_moves {*}$::sxe_moves
-utl::info FLW 978 "cts: $gates clock gates and [llength $leaves] leaf buffers lifted"
+set before [lindex [sxe_insertion clk] 3]
+sxe_late_clock_fix clk $::env(SXE_CLOCK_LEAF_LATE) [expr {$::env(SXE_CLOCK_TARGET) + 5}]
+sxe_judge_round "leaf buffer lifts" $before
 
 # Lift late port registers
-set ::sxe_moves {}
-set ::sxe_checks {}
 set window [sxe_port_window]
+set before [lindex [sxe_insertion clk] 3]
 sxe_port_clock_fix slow [expr {$window - $::env(SXE_PORT_CLOCK_MARGIN)}] [expr {$window / 2}]
-lappend ::sxe_kept_moves {*}$::sxe_moves
+sxe_judge_round "port register lifts" $before
 sxe_remove_idle_buffers
 sxe_clock_route
 sxe_insertion_report "cts after moves" clk

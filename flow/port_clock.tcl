@@ -294,6 +294,9 @@ proc sxe_port_clock_fix {corner threshold target {apply 1} {floor ""}} {
     set name [sxe_lift_buffer $pin $offset $target "port clock" $apply $floor]
     if {$name ne ""} {
       lappend lifted $name
+      if {$apply} {
+        lappend ::sxe_checks [list [lindex $::sxe_moves end] pin $pin [get_property $pin arrival_max_rise]]
+      }
     }
   }
   return $lifted

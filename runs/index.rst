@@ -197,3 +197,12 @@ the SRAM views are estimates, because those views are typical only.
      - 0 (base)
      - 9,620
      - 60,117 synthesized, 68,772 placed with the spares
+   * - `r22 <r22_rebuild.rst>`_ (release 1.4's layout, rebuilt)
+     - one ``make signoff ECO=0`` from an empty build folder at commit 102ac38 on 12 threads, 84 minutes; routed base bit-identical to run r21's; SIGNOFF OPEN (clocks and electrical open; ``clk`` insertion 379.5 ps at a spare flop)
+     - 0.3 (base)
+     - 0, 0
+     - 2.2 (base)
+     - 0
+     - 0 (base)
+     - 9,620
+     - 60,117 synthesized, 68,772 placed with the spares

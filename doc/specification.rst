@@ -691,7 +691,11 @@ each space after the tree is built. The net above those buffers then drives
 buffers only, and the router keeps such nets on the clock layers (M5 to M7)
 over the macros, where a leaf net would take M2 and M3 round them (run r10
 had 185 register clock pins over 60 ps of slew at global route, run r15 had
-10). The double-spacing rule that the tree builder gives each tree's root net
+10). Registers whose centre lies more than 50 um from the buffer that
+clocks them get a buffer of their own at that centre: in run r21 the tree
+builder hung ten registers on a branch buffer 61 um away, and their clock
+pins read 81.7 ps of slew at TT against 60 ps.
+The double-spacing rule that the tree builder gives each tree's root net
 stays on clock nets that span 40 um or more; the short roots behind the
 gates route without it. The tree builder pads the clock of a gate whose
 branch it expects to be short with delay buffers, and the leaf split, which
@@ -704,7 +708,14 @@ on the parasitics of a fresh global route. It moves the clock pin of each
 gate whose registers end after 355 ps up its padding chain, then lifts the
 buffer of each register still after 352 ps up its own gated branch, never
 past a gate, aiming at 335 to 340 ps, and lifts any port register more than
-35 ps after the mean the same way. A padding chain is found by structure:
+35 ps after the mean the same way. Each of the three rounds is judged on a
+fresh global route of the clock: a lift that does not bring its own
+register or gate 3 ps earlier is undone, and the whole round is undone if
+the latest ``clk`` register then reads later than before it. A lift's
+estimate leaves out the wire that the new connection adds and the load it
+puts on the higher net, and in run r21, whose rounds were not judged, the
+leaf lifts moved four spare flops' split buffers onto one net of the tree
+and the latest register went from 364.2 to 398.8 ps. A padding chain is found by structure:
 each of its buffers drives only the next buffer of the chain or clock
 gates' clock pins (in run r16 both lane gates of bank [1][1] hang on one
 padding buffer's net). Buffers that the moves leave without a load are
@@ -712,6 +723,14 @@ removed, and the tree's cells are locked through the stage's repair
 legalization. The thresholds lie above the cap because global-route
 parasitics read the tail later than the routed layout: run r16's tree read
 407.8 ps there against 394.4 ps extracted. The tree is then routed once.
+
+Slew and capacitance repair at placement and global route aims 20% under
+the limits, since global-route wires read shorter than the routed ones: run
+r21's routed base, repaired to the limits themselves, had 80 pins over the
+320 ps slew limit at SS, up to 19% over, on long scan and capture-flop nets
+driven by ``SDFHx1`` and on a 102-load net. Hold repair aims 15 ps over at
+the clock stage and 20 ps over at global route, where run r21's fast-corner
+hold of 14.9 ps became 2.2 ps at sign-off's FF corner.
 
 Clock nets are routed on M5 to M7 (signal nets on M2 to M7). The tree
 builder clusters clock gates by distance, and some gate nets reach from one
@@ -794,7 +813,8 @@ pitch.
 Engineering changes
 ~~~~~~~~~~~~~~~~~~~
 
-``make eco`` works on the routed database in two steps. The clock step
+``make eco`` works on the routed database in two steps. ``make signoff``
+judges the routed base and runs the ECO first only with ``ECO=1``. The clock step
 passes the routed base on unchanged unless ``ECO_CLOCK_MOVES=1``; with it,
 it lifts late gates up their padding and late leaf buffers and port
 registers up their own branch, as the clock stage does, on the final

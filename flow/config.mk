@@ -139,9 +139,6 @@ export SXE_STALL_PATTERN      = u_lanes.u_arbiter.stall*
 # are brought towards SXE_CLOCK_TARGET, and port registers later than the
 # window less SXE_PORT_CLOCK_MARGIN to half of it
 export SXE_CLOCK_LATE         = 355
-# A second round of gate lifts from this threshold: run r23's routed latest
-# register read 351.4 ps, in a lane whose gate the first round left
-export SXE_CLOCK_LATE_NEXT    = 345
 export SXE_CLOCK_TARGET       = 335
 export SXE_CLOCK_LEAF_LATE    = 352
 export SXE_PORT_CLOCK_MARGIN  = 12

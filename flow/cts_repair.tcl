@@ -94,13 +94,7 @@ foreach net [$block getNets] {
     set y 0.0
     foreach iterm $iterms {
       lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      # A macro counts at its clock pin: at its centre, run r23's buffer for
-      # one SRAM stood 41 um from the pin (87 ps of slew at SS)
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set box [$iterm getBBox]
-      } else {
-        set box [[$iterm getInst] getBBox]
-      }
+      set box [[$iterm getInst] getBBox]
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     }
@@ -238,14 +232,10 @@ proc sxe_judge_round {label before} {
 set ::sxe_kept_moves {}
 set ::sxe_moves {}
 set ::sxe_checks {}
-# Gates are lifted in two rounds, the second from a lower threshold, so that
-# the first round's lifts stay if the second's are undone
-foreach threshold [list $::env(SXE_CLOCK_LATE) $::env(SXE_CLOCK_LATE_NEXT)] {
-  set before [lindex [sxe_insertion clk] 3]
-  sxe_gate_lifts $threshold $::env(SXE_CLOCK_TARGET)
-  sxe_judge_round "gate lifts after $threshold ps" $before
-  sxe_insertion_report "cts after gate lifts after $threshold ps" clk
-}
+set before [lindex [sxe_insertion clk] 3]
+sxe_gate_lifts $::env(SXE_CLOCK_LATE) $::env(SXE_CLOCK_TARGET)
+sxe_judge_round "gate lifts" $before
+sxe_insertion_report "cts after gate lifts" clk
 set before [lindex [sxe_insertion clk] 3]
 sxe_late_clock_fix clk $::env(SXE_CLOCK_LEAF_LATE) [expr {$::env(SXE_CLOCK_TARGET) + 5}]
 sxe_judge_round "leaf buffer lifts" $before

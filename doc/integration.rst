@@ -9,12 +9,12 @@ edge. Eight of the nine SRAM macros stand in a row along the south edge,
 and the logic fills the band above them. The field macro stands at the
 north edge, beside the field-tile pins.
 
-The figures on this page come from run r21's routed base, the layout of
-release 1.4, as ``signoff`` judged it (the release notes give the sign-off
-status). Release 1.4 is the first layout whose input streams are ready only
-in the load phase, and it keeps release 1.2's spare cells and its abstract
-with open supply straps. It has no timing ECO, so its slew, one port
-register's clock and the ``clk`` insertion delay miss their limits (below).
+The figures on this page come from run r23's routed base, the layout of
+release 1.5, as ``signoff`` judged it (the release notes give the sign-off
+status). Its input streams are ready only in the load phase, as in release
+1.4, and it keeps release 1.2's spare cells and its abstract with open
+supply straps. It has no timing ECO. Its ``clk`` insertion delay misses the
+cap by 1.4 ps at SS (below).
 
 Pins
 ----
@@ -29,7 +29,7 @@ edges). Positions are from the die's lower-left corner.
    * - Ports
      - Edge
      - Pins
-     - Span in run r21
+     - Span in run r23 (as in runs r21 and r22)
    * - ``s_axis_left_*``
      - west
      - 132
@@ -99,7 +99,7 @@ and ``scan_en`` is 1.
 The specification caps the insertion delay at 350 ps on ``clk`` and 420 ps
 on ``ctl_clk``, so that the block balances with the compositor and the
 display pipe. The table gives the arrival at the registers' clock pins in
-run r21, from ``make clock-report`` on the extracted layout with the
+run r23, from ``make clock-report`` on the extracted layout with the
 constraints' own port drivers and derates. Both modes give the same figures.
 The clock report does not run at TT.
 
@@ -114,34 +114,33 @@ The clock report does not run at TT.
      - Latest (ps)
    * - ``clk``
      - SS
-     - 218.4
-     - 289.7
-     - 379.5
+     - 221.3
+     - 290.5
+     - 351.4
    * - ``clk``
      - FF
-     - 137.6
-     - 195.7
-     - 280.9
+     - 140.2
+     - 196.3
+     - 246.6
    * - ``ctl_clk``
      - SS
-     - 281.3
-     - 289.0
-     - 293.0
+     - 281.7
+     - 288.6
+     - 292.3
    * - ``ctl_clk``
      - FF
-     - 176.6
-     - 182.3
-     - 185.6
+     - 176.9
+     - 181.8
+     - 185.0
 
 The earliest ``clk`` pin at both corners is an SRAM clock pin. The latest
-is a spare flop, ``spare_74_sdfhx1_0``, on a leaf-buffer split, which
-misses the 350 ps cap at SS because the timing ECO that lifts such splits
-did not run on this layout (the release notes' open items). ``ctl_clk`` is delayed at its pin so that its registers' mean
+is a register of the bank capture of strip 1, bank 3, lane 1, which misses
+the 350 ps cap at SS by 1.4 ps (the release notes' open items). ``ctl_clk`` is delayed at its pin so that its registers' mean
 arrival meets that of ``clk``.
 
 Port budgets count from the mean clock arrival at the block's registers as
 ``signoff`` measures it. To balance your clock against the block, use these
-means from the sign-off run of run r21:
+means from the sign-off run of run r23:
 
 .. list-table::
    :header-rows: 1
@@ -152,13 +151,13 @@ means from the sign-off run of run r21:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 269.5
-     - 211.8
-     - 182.3
+     - 270.3
+     - 212.4
+     - 182.9
    * - ``ctl_clk``
-     - 271.4
-     - 206.1
-     - 171.5
+     - 271.1
+     - 205.8
+     - 171.1
 
 Resets
 ------
@@ -238,9 +237,9 @@ of hold uncertainty.
 
 Every input is captured in a flop beside its pin and every output comes from
 one, so the block's side of a port path is short. Sign-off holds the clock
-of every port register within 47.05 ps of the mean. In run r21 the farthest
-reads 52.7 ps from the mean at SS, outside the window (one lane register of
-a bilinear filter), 46.4 ps at TT and 43.0 ps at FF.
+of every port register within 47.05 ps of the mean. In run r23 the farthest
+reads 37.9 ps from the mean at SS (a bank capture register of strip 1,
+bank 3), 32.1 ps at TT and 29.2 ps at FF.
 
 Power
 -----
@@ -286,7 +285,7 @@ If your bump map differs, the drop below does not hold, and the block must
 be analysed again with your sites.
 
 The specification allows a static drop of 3% of the supply on each rail,
-and the drops of the SoC grid and the block add. In run r21 the block's own
+and the drops of the SoC grid and the block add. In run r23 the block's own
 drop, at the typical corner (0.7 V) on the full-load workload, takes the
 following share of that budget:
 
@@ -300,22 +299,22 @@ following share of that budget:
      - Left for the SoC
      - Worst point
    * - ``VDD``
-     - 2.12% (14.8 mV)
-     - 71%
-     - 0.88%
-     - a ``clk`` leaf buffer at (65.3, 69.9) um
+     - 1.84% (12.9 mV)
+     - 61%
+     - 1.16%
+     - a ``clk`` leaf buffer at (52.7, 19.2) um
    * - ``VSS``
      - 2.24% (15.7 mV)
      - 75%
      - 0.76%
      - an SRAM macro at (10.5, 44.1) um
 
-These drops are estimates. They were computed at 67.27 mW, in which each
+These drops are estimates. They were computed at 67.4 mW, in which each
 SRAM macro counts with its typical-only view's power plus the
 specification's assumed 3.5 mW, so they err high. ``make power-check`` gives
 the full-load power with the assumed 3.5 mW in place of the views' figure.
 
-The table gives the power of run r21 from ``make power-check``, with
+The table gives the power of run r23 from ``make power-check``, with
 extracted parasitics at the typical corner and the testbench's sustained
 workload, idle and partial-load activity. Figures that include the macros
 rest on the specification's assumed 3.5 mW for each and are estimates.
@@ -329,24 +328,24 @@ rest on the specification's assumed 3.5 mW for each and are estimates.
      - Of full load
      - Limit
    * - Full load
-     - 24.59 mW
+     - 24.77 mW
      - 100%
      -
    * - Idle
-     - 3.18 mW
-     - 12.9%
+     - 3.23 mW
+     - 13.1%
      - at most 15%
    * - Partial load
-     - 14.06 mW
+     - 14.18 mW
      - 57.2%
      - at most 60%
    * - Sources valid in half the cycles at random (information)
-     - 19.88 mW
-     - 80.8%
+     - 20.03 mW
+     - 80.9%
      -
 
-At full load the block draws 56.45 mW with the nine macros at 3.5 mW each
-and the 0.35 mW of the nets that the macros drive.
+At full load the block draws 56.63 mW with the nine macros at 3.5 mW each
+and the 0.36 mW of the nets that the macros drive.
 
 SRAM models
 -----------

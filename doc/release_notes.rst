@@ -1,4 +1,4 @@
-Release notes, sxe 1.4
+Release notes, sxe 1.5
 ======================
 
 ``sxe`` is the stereo-shared frame extrapolation engine of a headset display
@@ -11,51 +11,54 @@ stage and full scan. The specification gives the function, the interface
 description the ports and registers, and the integration notes what you
 need to place and time the block.
 
-Release 1.4 is the routed base of run r21, without the timing ECO. It is
-not signed off: slew at 80 pins, one port register's clock, clock-pin slew
-at 10 pins and ``clk`` insertion miss their limits, because the ECO that
-repairs them on the routed base did not finish (below). Routing and DRC are
-clean. Release 1.1 stays the last signed-off release.
+Release 1.5 is the routed base of run r23, with release 1.4's RTL and no
+timing ECO. ``signoff`` passes every check on it. One project check fails:
+``clk`` insertion reads 351.4 ps at SS, 1.4 ps over the 350 ps cap, at one
+lane capture register (``make clock-report``). Release 1.1 stays the last
+release that met every target.
 
-What changed from release 1.3
+What changed from release 1.4
 -----------------------------
 
-* Input streams take beats only in the load phase. Before, after a core
-  reset the left-eye and history streams took the first beat of the frame
-  that the streams realign on outside the load phase and held it, while the
-  field stream waited for the load phase. Each ``rst_n`` while ``ENABLE``
-  was 0 then moved left and history one frame further from the field, and
-  after 8 such resets the field was computed from another frame. Now no
-  input is ready outside the load phase, so resets with ``ENABLE`` clear
-  move no stream, and your sources wait until ``ENABLE`` is set
-  (specification, clocks, resets and modes).
-* ``tuser`` on an input must mark the first beat of every frame and no
-  other beat. Each stream counts these beats in every transfer, and the
-  counts realign the streams after a core reset (specification, bands,
-  frames and the load phase).
-* Flow. The ECO's held-wire route no longer releases clock nets by the
-  1 um boxes around its markers, and its route of the marked nets runs two
-  iterations, retries a stop on DRT-1231 with that pin's net and puts the
-  held-wire wires back when it leaves more markers. The ECO did not finish
-  on this layout, so none of this is in the release.
+The RTL and the interface are unchanged. The layout is new:
+
+* Slew is met. Repair at placement and global route now aims 20% under the
+  320 ps limit; release 1.4 had 80 pins over it at SS.
+* Clock-pin slew is met (41.9 ps at TT, against 60 ps). Registers that lie
+  more than 50 um from the buffer that clocks them get a buffer of their
+  own; in release 1.4 ten registers of the left-eye input's index sat 61 um
+  from theirs (81.7 ps).
+* Every port register's clock lies inside its window (37.9 ps from the
+  mean at SS, against 47.05 ps; release 1.4: 52.7 ps at one register).
+* ``clk`` insertion falls from 379.5 ps to 351.4 ps at SS. The clock stage
+  judges each round of its clock lifts on a fresh global route and undoes a
+  round that makes the latest register later; in release 1.4 a round of
+  leaf lifts had made four spare flops the latest registers.
+* Hold repair at global route aims 20 ps over hold, and hold at FF comes out
+  at +5.7 ps (release 1.4: +2.2 ps); setup at SS is +7.2 ps (+0.3 ps).
+* The mean clock arrivals change slightly (integration notes, clocks), and
+  the committed Liberty models with them. Pins, outline and abstract are
+  unchanged.
+* ``make signoff`` judges the routed base and runs the timing ECO only
+  with ``ECO=1``.
 
 Open items
 ----------
 
-* Slew (signoff ``electrical``). 80 pins exceed 320 ps at SS (worst
-  381.6 ps), 33 at TT and 48 at FF (worst 393.7 ps), in both modes. The
-  timing ECO repairs such pins on the routed base, and its held-wire route
-  did not converge in the field load's clock-gate area.
-* Clocks (signoff ``clocks``). One ``clk`` port register sits 52.7 ps from
-  the mean at SS, against the 47.05 ps window, and 10 clock pins of the
-  left-eye input's index register have 81.7 ps of slew at TT, against
-  60 ps.
-* ``clk`` insertion at SS is 379.5 ps at a spare flop, against 350 ps
-  (``make clock-report``). The ECO's lift of the 12 latest leaf buffers
-  estimated 339.2 ps.
-* No ``make signoff`` has run on this layout, because that target runs the
-  ECO first, and no sign-off run started from an empty build folder at the
-  judged commit (below).
+* ``clk`` insertion at SS is 351.4 ps at
+  ``u_lanes.g_strip[1].g_bank[3].u_capture.g_lane[1].first[2]``, against
+  350 ps (``make clock-report``, pending row ``clock_insertion_clk``). At
+  FF it is 246.6 ps. The clock stage lifted four lane gates but not this
+  lane's; its own global-route readings, on which it judges each round,
+  lie 30 to 50 ps from those of the global-route stage. A second round of
+  gate lifts from 345 ps (run r24) undid every lift and read 395.6 ps at
+  global route, and was reverted.
+* The clock pin of gen_bank[0]'s left SRAM has 87.1 ps of slew at SS by the
+  project's own reading (release 1.4: 60.0 ps): the macro-row split put
+  that macro's clock buffer at the macro's centre, 41 um from its pin.
+  signoff's clock-pin slew item leaves out the SRAM clock pins, and the pin
+  meets the macro's Liberty limit. Paths through the SRAMs are estimates
+  in any case, since their views are typical only.
 
 Views
 -----
@@ -72,37 +75,39 @@ them is an estimate.
 Sign-off status
 ---------------
 
-``signoff run`` on run r21's routed base, with ``--record``, at commit
-e83315a ended::
+Run r23 built the block from an empty build folder at commit 50127a9
+(``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record``). Its sign-off run
+failed only on the committed views, which were release 1.4's, and on the
+pending rows of ``clocks`` and ``electrical``, under which nothing failed
+any more. Commit d3918b3 commits run r23's views and figures and removes
+those rows, and ``signoff run`` at that commit on run r23's build folder
+ended::
 
-  SIGNOFF OPEN sxe (not signed off): 28 passed; open: clocks, electrical; not applicable: antenna, levels, faults, record
+  SIGNOFF_VERDICT_D391
 
-``clocks``, ``electrical`` and ``make clock-report`` (``clk`` insertion
-379.5 ps) stand in ``signoff/pending``. Every other group passed, among
-them ``routing`` (no violation) and ``drc``, ``slack`` (setup +0.3 ps at
-SS, hold +2.2 ps at FF and +21.1 ps at TT, in both modes), ``crossings``,
-``equiv``, ``rtl``, ``gatesim``, ``lvs``, ``ir`` (2.12% VDD, 2.24% VSS),
-``power`` (67.27 mW), ``bench``, ``coverage``, ``mutants`` and
-``rebuilt``. ``frozen`` compares the base with itself here and reports no
-change. ``record`` wrote the run's figures to ``runs/signoff.csv``. The
-project's checks ``x-check``, ``scan-check``, ``cell-check``,
-``power-check`` (idle 12.9%, partial load 57.2%) and ``floorplan-check``
+Every group passed, among them ``routing`` (no violation) and ``drc``,
+``slack`` (setup +7.2 ps at SS, hold +5.7 ps at FF and +16.1 ps at TT, in
+both modes), ``clocks``, ``electrical``, ``crossings``, ``equiv``,
+``rtl``, ``gatesim``, ``lvs``, ``ir`` (1.84% VDD, 2.24% VSS), ``power``
+(67.4 mW), ``bench``, ``coverage``, ``mutants``, ``rebuilt`` and
+``record``. ``frozen`` compares the base with itself here and reports no
+change. The project's checks ``x-check``, ``scan-check``, ``cell-check``,
+``power-check`` (idle 13.1%, partial load 57.2%) and ``floorplan-check``
 passed, and ``make clock-report`` failed on ``clk`` insertion.
+
+RELEASE_RUN_PARAGRAPH
 
 Rebuilding
 ----------
 
 ``make signoff`` builds the block from the sources through synthesis,
-placement with the spare clusters, the clock tree, routing, GDS and the
-two-round ECO, and builds the views. It then runs the whole ``signoff`` on
-the ECO's layout and the project's checks (clock report, four-state reset
-run, scan, cell shares, power ratios and floorplan). Every step runs, and
-the target ends with ``make signoff: PASS`` only when all of them pass. Run
-r21's base stages were built from an empty build folder at commit 2c8f780
-in 68 minutes on 12 threads (``NUM_CORES=12``). Its ECO, run again at
-commit bc18d0c, was stopped, and ``make views`` and ``signoff run -D
-variant=base`` judged the base at commit e83315a. Between those commits
-only the ECO's scripts, the committed views, the pending rows and documents
-changed, and no base stage reads them. Release 1.3 was judged at commit
-7c07b91, release 1.2 at commit ce6842c, and release 1.1 rebuilds from
-commit 8a68343.
+placement with the spare clusters, the clock tree, routing and GDS, and
+builds the views. It then runs the whole ``signoff`` on the routed base and
+the project's checks (clock report, four-state reset run, scan, cell
+shares, power ratios and floorplan). Every step runs, and the target ends
+with ``make signoff: PASS`` only when all of them pass; ``ECO=1`` runs the
+timing ECO before the views and judges its layout. A base stage repeats
+exactly at a fixed thread count: run r22 rebuilt release 1.4's routed base
+bit for bit. Release 1.4 was judged at commit e83315a, release 1.3 at
+commit 7c07b91, release 1.2 at commit ce6842c, and release 1.1 rebuilds
+from commit 8a68343.

@@ -52,8 +52,8 @@ regenerates every case and compares it with the committed files.
 Testbench runs
 --------------
 
-Every run ends with ``BENCH PASS`` on the RTL at three lanes. In run r21's
-sign-off run on 12 threads the bench check took 107 s with its build.
+Every run ends with ``BENCH PASS`` on the RTL at three lanes. In run r23's
+sign-off run on 12 threads the bench check took 105 s with its build.
 
 .. list-table::
    :header-rows: 1

@@ -206,3 +206,21 @@ the SRAM views are estimates, because those views are typical only.
      - 0 (base)
      - 9,620
      - 60,117 synthesized, 68,772 placed with the spares
+   * - `r23 <r23_clock_rounds.rst>`_ (release 1.5: judged clock lifts, far registers buffered, slew and hold repair margins)
+     - routed base from an empty build folder at commit 50127a9 on 12 threads, 64 minutes to the GDS; ``make signoff`` judged it there (views and pending rows still release 1.4's) and ``signoff run`` at commit d3918b3; every signoff check passes, ``clk`` insertion 351.4 ps at SS (cap 350 ps)
+     - 7.2
+     - 0, 0
+     - 5.7
+     - 0
+     - 0
+     - 9,710
+     - 60,117 synthesized, 69,844 placed with the spares
+   * - `r24 <r24_gate_rounds.rst>`_ (a macro's split buffer at its pin, a second gate round; stopped)
+     - global route, from an empty build folder at commit 65d57e9; every clock lift undone, latest ``clk`` register 395.6 ps and 3 port registers outside the window at global route; reverted
+     - -13.4 (global route)
+     - -107
+     - 16.7 (global route)
+     - 0
+     - not routed
+     - -
+     - -

@@ -83,7 +83,7 @@ any more. Commit d3918b3 commits run r23's views and figures and removes
 those rows, and ``signoff run`` at that commit on run r23's build folder
 ended::
 
-  SIGNOFF_VERDICT_D391
+  SIGNOFF PASS sxe: 31 passed; not applicable: antenna, levels, faults
 
 Every group passed, among them ``routing`` (no violation) and ``drc``,
 ``slack`` (setup +7.2 ps at SS, hold +5.7 ps at FF and +16.1 ps at TT, in

@@ -188,6 +188,19 @@ The project's checks::
 Every figure that run r21 missed is met except ``clk`` insertion, which
 misses the 350 ps cap by 1.4 ps at a lane capture register.
 
+Commit d3918b3 commits this layout's views (``make views-commit``) and the
+figures that the run's ``--record`` wrote, and removes the pending rows of
+``clocks`` and ``electrical``. ``signoff run signoff/sxe.toml -D
+flow=build/flow -D variant=base -D views=build/views -j 3`` at that commit,
+in this run's build folder, ended::
+
+  SIGNOFF PASS sxe: 31 passed; not applicable: antenna, levels, faults
+
+``record`` found the figures within 2% of ``runs/signoff.csv`` and
+``rebuilt`` the committed views equal to the built ones. Run r25 rebuilds
+the layout by one ``make signoff`` from an empty build folder at that
+commit.
+
 An own reading of the routed base at SS, with the flow's libraries, found
 the clock pin of gen_bank[0]'s left SRAM at 87.1 ps of slew (run r21:
 60.0 ps): the macro-row split had put the buffer of the group that holds

@@ -209,7 +209,9 @@ are named by their ``+test`` argument.
        with spare cells they did not close the cap (393.7 ps on a fresh
        global route, 400.0 ps extracted); run r19's clock-stage record:
        with clock nets on M5 to M7 the stage ended at 369.1 ps and the
-       routed base read 355.1 ps extracted; still open
+       routed base read 355.1 ps extracted; run r23's record: with each
+       round of lifts judged on a fresh global route, 358.8 ps at global
+       route and 351.4 ps extracted; still open
    * - 24
      - A [frozen] placement cannot be kept while the ECO resizes cells,
        since a wider cell that detailed placement moves keeps its name.
@@ -246,8 +248,10 @@ are named by their ``+test`` argument.
        corner-spacing markers at new wires' min-area patches beside held
        wires, four remedies tried and recorded; the last, the marked nets
        routed in the ECO's own database, took 270 markers to 4 in a trial
-       and is now the ECO's last step, not yet judged by sign-off); still
-       open
+       and is now the ECO's last step, not yet judged by sign-off); run
+       r21's record (two held-wire routes that did not converge); since
+       release 1.4 the released layout is the routed base, and ``make
+       signoff`` runs the ECO only with ``ECO=1``; still open
    * - 26
      - A spare cluster pitch taken from the full period is too wide for an
        enable fix, which has well under a period.

@@ -95,7 +95,12 @@ change. The project's checks ``x-check``, ``scan-check``, ``cell-check``,
 ``power-check`` (idle 13.1%, partial load 57.2%) and ``floorplan-check``
 passed, and ``make clock-report`` failed on ``clk`` insertion.
 
-RELEASE_RUN_PARAGRAPH
+Run r25 then rebuilt the layout by one ``make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit d3918b3, in
+101 minutes. Its ``6_final.def`` equals run r23's, and its sign-off run
+ended ``SIGNOFF PASS sxe: 30 passed; not applicable: antenna, levels,
+faults, record`` (``record`` wrote the same figures as the committed
+file). ``make signoff`` ended ``FAIL`` on ``make clock-report`` alone.
 
 Rebuilding
 ----------

@@ -224,3 +224,12 @@ the SRAM views are estimates, because those views are typical only.
      - not routed
      - -
      - -
+   * - `r25 <r25_release.rst>`_ (release 1.5, rebuilt)
+     - one ``make signoff`` from an empty build folder at commit d3918b3 on 12 threads, 101 minutes; routed base bit-identical to run r23's; SIGNOFF PASS (30 passed); ``make signoff`` FAIL on ``clk`` insertion alone (351.4 ps at SS)
+     - 7.2
+     - 0, 0
+     - 5.7
+     - 0
+     - 0
+     - 9,710
+     - 60,117 synthesized, 69,844 placed with the spares

@@ -53,8 +53,9 @@ Open items
   lie 30 to 50 ps from those of the global-route stage. A second round of
   gate lifts from 345 ps (run r24) undid every lift and read 395.6 ps at
   global route, and was reverted.
-* The clock pin of gen_bank[0]'s left SRAM has 87.1 ps of slew at SS by the
-  project's own reading (release 1.4: 60.0 ps): the macro-row split put
+* The clock pin of gen_bank[0]'s left SRAM has 87.1 ps of slew at SS in a
+  reading of the extracted layout made outside the project's checks
+  (release 1.4: 60.0 ps): the macro-row split put
   that macro's clock buffer at the macro's centre, 41 um from its pin.
   signoff's clock-pin slew item leaves out the SRAM clock pins, and the pin
   meets the macro's Liberty limit. Paths through the SRAMs are estimates

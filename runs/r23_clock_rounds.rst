@@ -201,7 +201,8 @@ in this run's build folder, ended::
 the layout by one ``make signoff`` from an empty build folder at that
 commit.
 
-An own reading of the routed base at SS, with the flow's libraries, found
+A reading of the routed base at SS with the flow's libraries and the
+extracted parasitics, made outside the project's checks, found
 the clock pin of gen_bank[0]'s left SRAM at 87.1 ps of slew (run r21:
 60.0 ps): the macro-row split had put the buffer of the group that holds
 that macro at the macro's centre, 41 um below its clock pin. signoff's

@@ -52,8 +52,9 @@ release 1.3's.
   global-route stage's, and it left this lane's gate unlifted. A second
   round of gate lifts from 345 ps (run r24) undid every lift and read
   395.6 ps at global route, and was reverted.
-- The clock pin of gen_bank[0]'s left SRAM reads 87.1 ps of slew at SS by
-  the project's own reading (run r21: 60.0 ps), since the macro-row split
+- The clock pin of gen_bank[0]'s left SRAM reads 87.1 ps of slew at SS in a
+  reading of the extracted layout made outside the project's checks (run
+  r21: 60.0 ps), since the macro-row split
   put that macro's clock buffer at the macro's centre, 41 um from the pin.
   signoff's clock-pin slew item leaves out the nine SRAM clock pins, and
   the pin meets Liberty's limit. The fix (commit 65d57e9) changed the whole

@@ -69,7 +69,7 @@
       "+test=registers",
       "+test=edges",
       "+test=directed",
-      "+test=reset_core,reset_behind,reset_twice,reset_hold,reset_edge,reset_random,reset_disabled +seed=5",
+      "+test=reset_core,reset_behind,reset_twice,reset_hold,reset_edge,reset_random,reset_disabled,reset_storm,reset_wait +seed=5",
       "+test=reset_ctl",
       "+test=reset_both +seed=2",
       "+test=config"

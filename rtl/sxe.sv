@@ -77,6 +77,7 @@ module sxe
   logic                                 left_resync;
   logic                                 left_frame_start;
   logic                                 left_start_hit;
+  logic                                 left_start_hold;
   logic                                 left_wr_en;
   logic [1:0]                           left_wr_bank;
   logic [ADDR_BITS-1:0]                 left_wr_addr;
@@ -86,6 +87,7 @@ module sxe
   logic                                 hist_resync;
   logic                                 hist_frame_start;
   logic                                 hist_start_hit;
+  logic                                 hist_start_hold;
   logic                                 hist_wr_en;
   logic [1:0]                           hist_wr_bank;
   logic [ADDR_BITS-1:0]                 hist_wr_addr;
@@ -96,6 +98,7 @@ module sxe
   logic                                 field_resync;
   logic                                 field_frame_start;
   logic                                 field_start_hit;
+  logic                                 field_start_hold;
   logic                                 field_sram_ce;
   logic                                 field_sram_we;
   logic [ADDR_BITS-1:0]                 field_sram_addr;
@@ -131,6 +134,7 @@ module sxe
   logic [2:0]                           occluded_count;
 
   logic                                 load_start;
+  logic                                 start_release;
   logic                                 process_start;
   logic                                 band_first;
   logic [FRACTION_BITS-1:0]             fraction;
@@ -183,6 +187,8 @@ module sxe
     .resync     (left_resync),
     .frame_start (left_frame_start),
     .start_hit  (left_start_hit),
+    .start_hold (left_start_hold),
+    .start_release (start_release),
     .wr_en      (left_wr_en),
     .wr_bank    (left_wr_bank),
     .wr_addr    (left_wr_addr),
@@ -202,6 +208,8 @@ module sxe
     .resync     (hist_resync),
     .frame_start (hist_frame_start),
     .start_hit  (hist_start_hit),
+    .start_hold (hist_start_hold),
+    .start_release (start_release),
     .wr_en      (hist_wr_en),
     .wr_bank    (hist_wr_bank),
     .wr_addr    (hist_wr_addr),
@@ -252,6 +260,8 @@ module sxe
     .resync        (field_resync),
     .frame_start   (field_frame_start),
     .start_hit     (field_start_hit),
+    .start_hold    (field_start_hold),
+    .start_release (start_release),
     .process_start (process_start),
     .fraction      (fraction),
     .stall         (stall_field),
@@ -372,6 +382,10 @@ module sxe
     .left_start_hit      (left_start_hit),
     .hist_start_hit      (hist_start_hit),
     .field_start_hit     (field_start_hit),
+    .left_start_hold     (left_start_hold),
+    .hist_start_hold     (hist_start_hold),
+    .field_start_hold    (field_start_hold),
+    .start_release       (start_release),
     .process_done        (process_done),
     .load_start          (load_start),
     .process_start       (process_start),

@@ -24,6 +24,10 @@ module sxe_band_control
   output logic                     left_start_hit,
   output logic                     hist_start_hit,
   output logic                     field_start_hit,
+  output logic                     left_start_hold,
+  output logic                     hist_start_hold,
+  output logic                     field_start_hold,
+  output logic                     start_release,
   input  logic                     process_done,
   output logic                     load_start,
   output logic                     process_start,
@@ -133,9 +137,13 @@ module sxe_band_control
   // of a frame's first band starts only when every stream holds the previous
   // band. While rst_n is low the target becomes the frame after the latest
   // frame start that any stream has taken, so that streams that were ahead
-  // or behind, or still realigning, all start on one frame whose first beat
-  // none of them has passed. Both resets together clear the counts, and
-  // each stream then starts on its next frame start.
+  // or behind all start on one frame whose first beat none of them has
+  // passed. A stream that reaches the target's first beat takes it and waits
+  // until the other two have taken theirs. A reset while some but not all of
+  // them wait keeps the target, so a stream with short bands cannot run
+  // frames ahead of the others when resets come faster than their frames.
+  // The counts therefore never lie more than two apart. Both resets together
+  // clear the counts, and each stream then starts on its next frame start.
   localparam int START_BITS = 4;
 
   logic                  clear_starts;
@@ -154,6 +162,10 @@ module sxe_band_control
   logic                  hist_start_clk;
   logic                  field_start_clk;
   logic                  target_clk;
+  logic                  aligned;
+  logic                  any_hold;
+  logic                  all_hold;
+  logic                  keep_target;
 
   // a is at or after b when b lies less than half the count range behind it
   function automatic logic at_or_after(logic [START_BITS-1:0] a, logic [START_BITS-1:0] b);
@@ -241,8 +253,35 @@ module sxe_band_control
   always_ff @(posedge target_clk) begin
     if (clear_starts) begin
       target <= START_BITS'(1);
-    end else begin
+    end else if (~keep_target) begin
       target <= latest + START_BITS'(1);
+    end
+  end
+
+  // Streams waiting at the target's first beat
+  assign any_hold = left_start_hold | hist_start_hold | field_start_hold;
+  assign all_hold = left_start_hold & hist_start_hold & field_start_hold;
+  assign keep_target = any_hold & ~all_hold;
+  assign start_release = all_hold & loading & ~reset;
+
+  always_ff @(posedge clk) begin
+    if (clear_starts | (reset & ~keep_target) | start_release) begin
+      left_start_hold <= 1'b0;
+      hist_start_hold <= 1'b0;
+      field_start_hold <= 1'b0;
+    end else if (~aligned) begin
+      left_start_hold <= left_start_hold | (left_start_taken & left_start_hit);
+      hist_start_hold <= hist_start_hold | (hist_start_taken & hist_start_hit);
+      field_start_hold <= field_start_hold | (field_start_taken & field_start_hit);
+    end
+  end
+
+  // Streams running together since the last core reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      aligned <= 1'b0;
+    end else if (start_release) begin
+      aligned <= 1'b1;
     end
   end
 

@@ -15,6 +15,8 @@ module sxe_field_load
   output logic                          resync,
   output logic                          frame_start,
   input  logic                          start_hit,
+  input  logic                          start_hold,
+  input  logic                          start_release,
   output logic                          write_enable,
   output logic [ADDR_BITS-1:0]          write_address,
   output logic [TILE_BITS-1:0]          write_data,
@@ -33,6 +35,11 @@ module sxe_field_load
   logic                 position_clk;
   logic                 final_tile;
   logic                 final_due;
+  logic                 last_taken;
+  logic                 hold_now;
+  logic                 hold_due;
+  logic                 phase;
+  logic                 phase_next;
 
   // Capture the port
   always_ff @(posedge clk) begin
@@ -63,12 +70,13 @@ module sxe_field_load
   always_ff @(posedge clk) begin
     if (reset) begin
       resync <= 1'b1;
-    end else if (frame_start & start_hit) begin
+    end else if ((frame_start & start_hit) | start_release) begin
       resync <= 1'b0;
     end
   end
 
-  // Count tiles in raster order
+  // Count tiles in raster order. A stream that waits at the agreed frame
+  // keeps tile 0 in memory through a core reset and goes on at tile 1.
   sxe_clock_gate u_position_gate (
     .clk         (clk),
     .enable      (keep | reset),
@@ -79,7 +87,7 @@ module sxe_field_load
   always_ff @(posedge position_clk) begin
     if (reset) begin
       tile_row <= '0;
-      tile_column <= '0;
+      tile_column <= 6'(start_hold);
     end else if (tile_column == LAST_COLUMN) begin
       tile_row <= tile_row + 2'd1;
       tile_column <= '0;
@@ -103,11 +111,21 @@ module sxe_field_load
   // flops and at tvalid on the pin.
   assign final_due = keep ? (tile_row == 2'd3) & (tile_column == LAST_COLUMN - 6'd1) : final_tile;
 
+  // Wait after the agreed frame's first beat until every stream has taken
+  // its own. The beat on the pins is checked before capture, and the
+  // captured one until band control sets start_hold a cycle later.
+  assign last_taken = ready_q & s_tvalid & final_due;
+  assign hold_now = ready_q & s_tvalid & s_tuser & start_hit & resync;
+  assign hold_due = frame_start & start_hit & resync;
+  assign phase_next = (phase | load_start) & ~last_taken;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      phase <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      ready_q <= (ready_q | load_start) & ~(ready_q & s_tvalid & final_due);
+      phase <= phase_next;
+      ready_q <= phase_next & ~hold_now & ~hold_due & (~start_hold | start_release);
     end
   end
 

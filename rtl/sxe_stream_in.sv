@@ -15,6 +15,8 @@ module sxe_stream_in
   output logic                   resync,
   output logic                   frame_start,
   input  logic                   start_hit,
+  input  logic                   start_hold,
+  input  logic                   start_release,
   output logic                   wr_en,
   output logic [1:0]             wr_bank,
   output logic [ADDR_BITS-1:0]   wr_addr,
@@ -27,7 +29,10 @@ module sxe_stream_in
   logic                  transfer;
   logic                  keep;
   logic                  last_beat;
-  logic                  loading_next;
+  logic                  hold_now;
+  logic                  hold_q;
+  logic                  phase;
+  logic                  phase_next;
   logic [INDEX_BITS-1:0] taken;
   logic [INDEX_BITS-1:0] index;
   logic [BEAT_BITS-1:0]  beat;
@@ -43,24 +48,35 @@ module sxe_stream_in
   assign frame_start = transfer & s_tuser;
   assign keep = transfer & (~resync | (s_tuser & start_hit));
   assign last_beat = keep & (&taken);
-  assign loading_next = (ready_q | load_start) & ~last_beat;
+  assign phase_next = (phase | load_start) & ~last_beat;
+
+  // Wait after the agreed frame's first beat until every stream has taken
+  // its own. Band control sets start_hold two cycles after the transfer,
+  // once the reset flop shows that the port really took the beat, so the
+  // port stays low through those cycles on its own.
+  assign hold_now = transfer & s_tuser & start_hit & resync;
 
   // Phase and handshake state
   always_ff @(posedge clk) begin
     if (reset) begin
+      phase <= 1'b0;
       ready_q <= 1'b0;
+      hold_q <= 1'b0;
       resync <= 1'b1;
       loaded <= 1'b0;
       wr_en <= 1'b0;
     end else begin
-      ready_q <= loading_next;
-      resync <= resync & ~keep;
+      phase <= phase_next;
+      ready_q <= phase_next & ~hold_now & ~hold_q & (~start_hold | start_release);
+      hold_q <= hold_now;
+      resync <= resync & ~keep & ~start_release;
       loaded <= ~load_start & (loaded | (wr_en & (&index)));
       wr_en <= keep;
     end
   end
 
-  // Beats taken in this band
+  // Beats taken in this band. A stream that waits at the agreed frame keeps
+  // its beat 0 in memory through a core reset and goes on at beat 1.
   sxe_clock_gate u_count_gate (
     .clk         (clk),
     .enable      (transfer | load_start | reset),
@@ -70,7 +86,7 @@ module sxe_stream_in
 
   always_ff @(posedge count_clk) begin
     if (reset | load_start) begin
-      taken <= '0;
+      taken <= INDEX_BITS'(start_hold);
     end else begin
       taken <= taken + INDEX_BITS'(keep);
     end

@@ -63,6 +63,8 @@ module field_unit_tb;
     .resync        (resync),
     .frame_start   (),
     .start_hit     (1'b1),
+    .start_hold    (1'b0),
+    .start_release (1'b0),
     .process_start (process_start),
     .fraction      (fraction),
     .stall         (stall),

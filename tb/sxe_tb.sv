@@ -680,12 +680,29 @@ module sxe_tb;
     expect_register(BUILD, LANES, what);
   endtask
 
+  // Frame that the inputs realign on
+  longint realign_frame = 0;
+
+  // Choose the frame again at a core reset
+  // The frame stays while some inputs, but not all three, have taken its first beat, because
+  // those inputs hold that beat until the others take theirs.
+  function automatic void choose_realign_frame();
+    bit some_taken;
+    bit all_taken;
+    some_taken = latest_starts() > realign_frame;
+    all_taken = earliest_starts() > realign_frame;
+    if (!some_taken || all_taken) begin
+      realign_frame = latest_starts();
+    end
+  endfunction
+
   // Hold rst_n low for a number of clk cycles
   task automatic core_reset(int cycles);
     next_drive();
     rst_n = 0;
     wait_cycles(cycles);
     rst_n = 1;
+    choose_realign_frame();
   endtask
 
   // Hold ctl_rst_n low for a number of ctl_clk cycles
@@ -734,6 +751,7 @@ module sxe_tb;
     u_field_source.clear();
     u_left_sink.clear();
     u_right_sink.clear();
+    realign_frame = 0;
     wait_cycles(2);
     u_left_sink.align(0);
     u_right_sink.align(0);
@@ -1187,7 +1205,7 @@ module sxe_tb;
   // Point both outputs at the frame where the sources realign
   task automatic realign_outputs();
     longint beat;
-    beat = u_left_source.next_frame_beat();
+    beat = realign_frame * frame_bands * BAND_BEATS;
     wait_cycles(2);
     u_left_sink.align(beat);
     u_right_sink.align(beat);
@@ -1449,6 +1467,10 @@ module sxe_tb;
 
   // Point both outputs at the first beat of an absolute band
   task automatic expect_outputs_from(longint band);
+    if (band != realign_frame * frame_bands) begin
+      error($sformatf("outputs expected from band %0d, but frame starts taken %s give frame %0d (band %0d)", band,
+                      starts_text(), realign_frame, realign_frame * frame_bands));
+    end
     wait_cycles(2);
     u_left_sink.align(band * BAND_BEATS);
     u_right_sink.align(band * BAND_BEATS);
@@ -1476,6 +1498,10 @@ module sxe_tb;
     end
     rst_n = 1;
     ctl_rst_n = 1;
+
+    // Both resets clear the counts, so every input starts on its next frame start. That is one frame
+    // only while the inputs are in one frame, as reset_hold arranges.
+    realign_frame = latest_starts();
   endtask
 
   // Watch the inputs while ENABLE is clear after a reset
@@ -1635,7 +1661,7 @@ module sxe_tb;
     $display("cycle %0d: bands 7 and 8 checked on both outputs", cycle);
   endtask
 
-  // Two core resets, the second while the field input has started the next frame alone
+  // Two core resets, the second while the field input alone holds the next frame's first beat
   task automatic test_reset_twice();
     // The workload case runs in frames of three bands. A band's output depends only on its
     // own inputs, fraction and threshold, so the case's expected beats hold in any frame.
@@ -1645,8 +1671,8 @@ module sxe_tb;
     write_frame_values(0);
     axil_write(CTRL, 32'h1);
     $display("cycle %0d: frames of 3 bands, source band b repeats case band b mod %0d", cycle, case_bands);
-    expect_beats(12 * BAND_BEATS);
-    start_sources(12, 1);
+    expect_beats(9 * BAND_BEATS);
+    start_sources(9, 1);
 
     // First reset in the middle of band 1's load
     wait_input_beats(BAND_BEATS + 400, 8000, "reset_twice band 1");
@@ -1657,25 +1683,29 @@ module sxe_tb;
              cycle, u_left_source.next_beat, u_field_source.next_beat);
     core_reset(8);
 
-    // The field input finds frame 1 after band 2's 136 beats, long before left and history
-    wait_field_beats(3 * FIELD_BEATS + 10, 4000, "reset_twice field");
-    if (u_field_source.last_tuser_beat != 3 * FIELD_BEATS || u_left_source.next_beat >= 3 * BAND_BEATS
-        || u_hist_source.next_beat >= 3 * BAND_BEATS) begin
-      error($sformatf("field tuser beat %0d, left beat %0d, history beat %0d at the second reset",
-                      u_field_source.last_tuser_beat, u_left_source.next_beat, u_hist_source.next_beat));
+    // Let the field input take frame 1's first beat after band 2's 136 beats, and hold it
+    wait_field_beats(3 * FIELD_BEATS + 1, 4000, "reset_twice field");
+    wait_cycles(20);
+    if (u_field_source.accepted != 3 * FIELD_BEATS + 1 || u_field_source.last_tuser_beat != 3 * FIELD_BEATS
+        || u_left_source.next_beat >= 3 * BAND_BEATS || u_hist_source.next_beat >= 3 * BAND_BEATS) begin
+      error($sformatf("field at beat %0d (tuser beat %0d), left beat %0d, history beat %0d at the second reset, expected the field to hold after beat 0 of band 3",
+                      u_field_source.accepted, u_field_source.last_tuser_beat, u_left_source.next_beat,
+                      u_hist_source.next_beat));
     end
-    $display("cycle %0d: field took beats 0 to 9 of band 3 (frame 1) while left (beat %0d) and history (beat %0d) discard frame 0; second rst_n",
+    $display("cycle %0d: field took beat 0 of band 3 (frame 1) and holds while left (beat %0d) and history (beat %0d) discard frame 0; second rst_n",
              cycle, u_left_source.next_beat, u_hist_source.next_beat);
-    core_reset(8);
-    expect_outputs_from(6);
 
-    // Frames 2 and 3
-    wait_frame_start(2, 8000);
-    $display("cycle %0d: left input took frame 2's first beat, field input at beat %0d", cycle, u_field_source.accepted);
-    wait_outputs(12 * BAND_BEATS, 40000, "reset_twice frames 2 and 3");
+    // Keep frame 1, whose first beat only the field input has taken
+    core_reset(8);
+    expect_outputs_from(3);
+
+    // Frames 1 and 2
+    wait_frame_start(1, 8000);
+    $display("cycle %0d: left input took frame 1's first beat, field input at beat %0d", cycle, u_field_source.accepted);
+    wait_outputs(9 * BAND_BEATS, 40000, "reset_twice frames 1 and 2");
     drain(200);
-    expect_register(BAND_COUNT, 6, "BAND_COUNT after frames 2 and 3");
-    $display("cycle %0d: frames 2 and 3 checked on both outputs", cycle);
+    expect_register(BAND_COUNT, 6, "BAND_COUNT after frames 1 and 2");
+    $display("cycle %0d: frames 1 and 2 checked on both outputs", cycle);
   endtask
 
   // Resets in mid-load with ENABLE clear after them, so no input is ready until ENABLE is set
@@ -1745,7 +1775,7 @@ module sxe_tb;
     wait_input_beats(BAND_BEATS + 500, 8000, "reset_edge band 1");
     $display("cycle %0d: first rst_n while band 1 loads", cycle);
     core_reset(8);
-    write_frame_values(0);
+    write_frame_values(2);
     while (!(u_left_source.next_beat == 2 * BAND_BEATS - 1 && s_axis_left_tvalid && s_axis_left_tready)) begin
       next_sample();
     end
@@ -1754,12 +1784,24 @@ module sxe_tb;
     next_sample();
     $display("cycle %0d: rst_n low, left offers beat %0d tuser %0b tvalid %0b tready %0b, field at beat %0d (last tuser beat %0d)", cycle,
              u_left_source.next_beat, s_axis_left_tuser, s_axis_left_tvalid, s_axis_left_tready, u_field_source.accepted, u_field_source.last_tuser_beat);
+    if (u_field_source.accepted != 2 * FIELD_BEATS + 1 || u_field_source.last_tuser_beat != 2 * FIELD_BEATS) begin
+      error($sformatf("field at beat %0d (tuser beat %0d) at the second reset, expected it to hold after beat 0 of band 2",
+                      u_field_source.accepted, u_field_source.last_tuser_beat));
+    end
     wait_cycles(7);
     rst_n = 1;
-    expect_outputs_from(3);
-    wait_frame_start(3, 4000);
+    choose_realign_frame();
+
+    // Keep frame 2, whose first beat only the field input has taken
+    expect_outputs_from(2);
+    wait_frame_start(2, 4000);
+    write_frame_values(0);
+    wait_frame_start(3, 8000);
     write_frame_values(1);
-    wait_outputs(5 * BAND_BEATS, 12000, "reset_edge bands 3 and 4");
+    wait_outputs(5 * BAND_BEATS, 16000, "reset_edge bands 2 to 4");
+    drain(200);
+    expect_register(BAND_COUNT, 3, "BAND_COUNT after bands 2 to 4");
+    $display("cycle %0d: bands 2 to 4 checked on both outputs", cycle);
   endtask
 
   // Random core resets
@@ -1772,9 +1814,7 @@ module sxe_tb;
 
   int reset_pulses = 24;
   bit varying = 0;
-  bit guarding = 0;
   bit enabled = 0;
-  longint realign_frame = 0;
   logic [31:0] status_seen = '0;
 
   function automatic string point_name(int point);
@@ -1784,8 +1824,7 @@ module sxe_tb;
       IN_REALIGNMENT: text = "soon after the last reset";
       AT_START_OFFER: text = "as a frame start is first offered";
       IN_LOAD: text = "in the load phase";
-      IN_PROCESS: text = "in the process phase";
-      default: text = "after the drift guard";
+      default: text = "in the process phase";
     endcase
     return text;
   endfunction
@@ -1829,6 +1868,13 @@ module sxe_tb;
                      u_field_source.frame_starts);
   endfunction
 
+  function automatic string realign_text(longint frame_before);
+    if (realign_frame == frame_before) begin
+      return $sformatf("frame %0d kept", frame_before);
+    end
+    return $sformatf("moved on from frame %0d", frame_before);
+  endfunction
+
   function automatic longint latest_start_cycle();
     longint latest;
     latest = u_left_source.last_start_cycle;
@@ -1850,7 +1896,7 @@ module sxe_tb;
   task automatic vary_traffic();
     while (varying) begin
       wait_cycles(64 + int'(next_random() % 1500));
-      if (!varying || guarding) begin
+      if (!varying) begin
         continue;
       end
       u_left_source.pause_percent = pick_pause_percent();
@@ -1950,29 +1996,6 @@ module sxe_tb;
     end
   endtask
 
-  // Let a lagging input catch up before a reset would leave the inputs 8 frame starts apart
-  task automatic guard_drift();
-    longint start;
-    if (latest_starts() - earliest_starts() < 7) begin
-      return;
-    end
-    guarding = 1;
-    $display("cycle %0d: frame starts %s are 7 apart, so the sources run freely before the next reset", cycle,
-             starts_text());
-    release_pauses();
-    if (!enabled) begin
-      set_enable(1);
-    end
-    start = cycle;
-    while (latest_starts() - earliest_starts() > 5) begin
-      if (cycle - start > 60000) begin
-        finish_fail($sformatf("a lagging input never caught up, frame starts %s", starts_text()));
-      end
-      next_sample();
-    end
-    guarding = 0;
-  endtask
-
   // Hold rst_n low from this drive slot, and write ENABLE meanwhile on request
   task automatic hold_core_reset(int length, bit toggle_enable);
     longint low_cycle;
@@ -1987,6 +2010,7 @@ module sxe_tb;
       next_drive();
     end
     rst_n = 1;
+    choose_realign_frame();
     if (starts_text() != starts_before) begin
       error($sformatf("an input took a frame start while rst_n was low (frame starts %s before, %s after)",
                       starts_before, starts_text()));
@@ -1997,12 +2021,14 @@ module sxe_tb;
   task automatic random_core_reset(int pulse, int point, int length, bit now, int gap, bit toggle_enable);
     longint spread;
     longint low_cycle;
+    longint frame_before;
     bit realigning;
     string state;
     if (!now) begin
       next_drive();
     end
     low_cycle = cycle;
+    frame_before = realign_frame;
     realigning = earliest_starts() <= realign_frame;
     spread = latest_starts() - earliest_starts();
     hold_core_reset(length, toggle_enable);
@@ -2023,18 +2049,18 @@ module sxe_tb;
       hold_core_reset(again, 0);
     end
 
-    realign_frame = latest_starts();
     wait_cycles(2);
     u_left_sink.align(realign_frame * frame_bands * BAND_BEATS);
     u_right_sink.align(realign_frame * frame_bands * BAND_BEATS);
-    $display("cycle %0d: outputs expected from frame %0d (band %0d)", cycle, realign_frame, realign_frame * frame_bands);
+    $display("cycle %0d: outputs expected from frame %0d (band %0d), %s", cycle, realign_frame,
+             realign_frame * frame_bands, realign_text(frame_before));
   endtask
 
   // Many core resets at random points, with sources that run on through them
   task automatic test_reset_random();
     string case_name;
     string cases [3] = '{"workload", "conflicts", "edges"};
-    int point_count [RESET_POINTS + 1];
+    int point_count [RESET_POINTS];
     int spread_max;
     int width;
     int height;
@@ -2073,7 +2099,7 @@ module sxe_tb;
       vary_traffic();
     join_none
 
-    for (int k = 0; k <= RESET_POINTS; k++) begin
+    for (int k = 0; k < RESET_POINTS; k++) begin
       point_count[k] = 0;
     end
     spread_max = 0;
@@ -2131,10 +2157,8 @@ module sxe_tb;
           wait_cycles(int'(next_random() % 2500));
         end
       endcase
-      if (latest_starts() - earliest_starts() >= 7) begin
-        guard_drift();
-        point = RESET_POINTS;
-        now = 0;
+      if (latest_starts() - earliest_starts() > 2) begin
+        error($sformatf("frame starts taken %s are more than two apart before rst_n pulse %0d", starts_text(), pulse));
       end
       point_count[point]++;
       if (latest_starts() - earliest_starts() > spread_max) begin
@@ -2177,9 +2201,9 @@ module sxe_tb;
     wait_outputs(last_band * BAND_BEATS, 80000, "reset_random after the last reset");
     check_resync("after the last reset");
     drain(200);
-    $display("cycle %0d: %0d resets: %0d at random, %0d soon after the last reset, %0d at a first frame-start offer, %0d in load, %0d in process, %0d after the drift guard",
+    $display("cycle %0d: %0d resets: %0d at random, %0d soon after the last reset, %0d at a first frame-start offer, %0d in load, %0d in process",
              cycle, reset_pulses, point_count[AT_RANDOM], point_count[IN_REALIGNMENT], point_count[AT_START_OFFER],
-             point_count[IN_LOAD], point_count[IN_PROCESS], point_count[RESET_POINTS]);
+             point_count[IN_LOAD], point_count[IN_PROCESS]);
     $display("cycle %0d: %0d output beats checked, %0d of them after the last reset; frame starts at most %0d apart at a reset",
              cycle, u_left_sink.checked + u_right_sink.checked,
              u_left_sink.checked + u_right_sink.checked - checked_before, spread_max);
@@ -2219,6 +2243,7 @@ module sxe_tb;
     end
     rst_n = 1;
     ctl_rst_n = 1;
+    realign_frame = 0;
     $display("cycle %0d: rst_n and ctl_rst_n released together, every source valid, ENABLE clear", cycle);
     axil_write(FRAME_SIZE, 32'h0001_0001);
     write_frame_values(0);
@@ -2233,7 +2258,7 @@ module sxe_tb;
       next_drive();
       low_cycle = cycle;
       hold_core_reset(8, 0);
-      target_frame = latest_starts();
+      target_frame = realign_frame;
       $display("cycle %0d: rst_n pulse %0d of %0d low from cycle %0d for 8 cycles; frame starts taken %s, so the inputs realign on frame %0d",
                cycle, pulse, DISABLED_PULSES, low_cycle, starts_text(), target_frame);
       wait_cycles(2000);
@@ -2266,7 +2291,7 @@ module sxe_tb;
       error($sformatf("inputs started on different frames: left %0d, history %0d, field %0d, expected frame %0d (frame starts %s)",
                       left_frame, hist_frame, field_frame, target_frame, starts_text()));
     end else if (left_frame != target_frame) begin
-      error($sformatf("inputs started on frame %0d, expected frame %0d, the frame after the latest frame start taken before the last reset (frame starts %s)",
+      error($sformatf("inputs started on frame %0d, expected frame %0d, the frame agreed at the last reset (frame starts %s)",
                       left_frame, target_frame, starts_text()));
     end
 
@@ -2281,6 +2306,375 @@ module sxe_tb;
       error($sformatf("BAND_COUNT %0d after three bands, expected 3", data));
     end
     $display("cycle %0d: bands %0d to %0d checked on both outputs", cycle, target_frame, target_frame + 2);
+  endtask
+
+  // Core resets faster than a frame, with every source valid from power-up
+  localparam int STORM_PULSES = 20;
+
+  task automatic test_reset_storm();
+    longint low_cycle;
+    longint frame_before;
+    longint spread;
+    longint start;
+    longint left_frame;
+    longint hist_frame;
+    longint field_frame;
+    int low_length;
+    int high_length;
+    int moves;
+    int spread_max;
+    bit drifted;
+    logic [31:0] data;
+
+    // Seed from +seed alone, so that the pulses are the same whether the test runs alone or in a list
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+
+    // The workload's bands in frames of one band, so that beat 0 of every band carries tuser
+    load_case("workload");
+    set_frame_bands(1);
+
+    // Both resets at their minimum lengths, with the sources valid from the first reset cycle
+    ctl_drive();
+    rst_n = 0;
+    ctl_rst_n = 0;
+    start_sources(longint'(1) << 30, 1);
+    repeat (4) begin
+      ctl_drive();
+    end
+    rst_n = 1;
+    ctl_rst_n = 1;
+    realign_frame = 0;
+    $display("cycle %0d: rst_n and ctl_rst_n released together, every source valid", cycle);
+
+    // Enable frames of one band and check band 0
+    expect_outputs_from(0);
+    axil_write(FRAME_SIZE, 32'h0001_0001);
+    write_frame_values(0);
+    axil_write(CTRL, 32'h1);
+    $display("cycle %0d: ENABLE set", cycle);
+    wait_outputs(BAND_BEATS, 8000, "reset_storm band 0");
+    $display("cycle %0d: band 0 checked on both outputs; frame starts taken %s", cycle, starts_text());
+
+    // Pulse rst_n more often than the left and history inputs pass a frame start
+    moves = 0;
+    spread_max = 0;
+    drifted = 0;
+    next_drive();
+    for (int pulse = 1; pulse <= STORM_PULSES; pulse++) begin
+      low_length = 8 + int'(next_random() % 8);
+      high_length = 250 + int'(next_random() % 351);
+      low_cycle = cycle;
+      frame_before = realign_frame;
+      hold_core_reset(low_length, 0);
+      if (realign_frame != frame_before) begin
+        moves++;
+      end
+      spread = latest_starts() - earliest_starts();
+      if (spread > spread_max) begin
+        spread_max = int'(spread);
+      end
+      $display("cycle %0d: rst_n pulse %0d of %0d low from cycle %0d for %0d cycles, then high for %0d; frame starts taken %s, %s",
+               cycle, pulse, STORM_PULSES, low_cycle, low_length, high_length, starts_text(), realign_text(frame_before));
+
+      // Check that the counts stay together
+      // No pulse comes late enough for a band to load and process, so an input can be at most the
+      // agreed frame's first beat ahead of another.
+      if (spread > 1 && !drifted) begin
+        drifted = 1;
+        error($sformatf("frame starts taken %s are %0d apart after rst_n pulse %0d, expected at most one apart",
+                        starts_text(), spread, pulse));
+      end
+
+      // Expect any output from the agreed frame
+      wait_cycles(2);
+      u_left_sink.align(realign_frame * BAND_BEATS);
+      u_right_sink.align(realign_frame * BAND_BEATS);
+      wait_cycles(high_length - 2);
+    end
+    expect_beats((realign_frame + 2) * BAND_BEATS);
+    $display("cycle %0d: %0d rst_n pulses, the agreed frame moved on %0d times; inputs expected to start on frame %0d",
+             cycle, STORM_PULSES, moves, realign_frame);
+
+    // Each input's last frame start before the first output is the one it started on
+    start = cycle;
+    while (!m_axis_left_tvalid && !m_axis_right_tvalid) begin
+      if (cycle - start > 40000) begin
+        finish_fail($sformatf("no output %0d cycles after the last rst_n pulse, last frame starts taken on frames left %0d, history %0d, field %0d (frame starts %s)",
+                              cycle - start, start_frame(u_left_source.last_tuser_beat, BAND_BEATS),
+                              start_frame(u_hist_source.last_tuser_beat, BAND_BEATS),
+                              start_frame(u_field_source.last_tuser_beat, FIELD_BEATS), starts_text()));
+      end
+      next_sample();
+    end
+    left_frame = start_frame(u_left_source.last_tuser_beat, BAND_BEATS);
+    hist_frame = start_frame(u_hist_source.last_tuser_beat, BAND_BEATS);
+    field_frame = start_frame(u_field_source.last_tuser_beat, FIELD_BEATS);
+    $display("cycle %0d: first output band valid, inputs started on frames left %0d, history %0d, field %0d, expected frame %0d",
+             cycle, left_frame, hist_frame, field_frame, realign_frame);
+    if (left_frame != hist_frame || left_frame != field_frame) begin
+      error($sformatf("inputs started on different frames: left %0d, history %0d, field %0d, expected frame %0d (frame starts %s)",
+                      left_frame, hist_frame, field_frame, realign_frame, starts_text()));
+    end else if (left_frame != realign_frame) begin
+      error($sformatf("inputs started on frame %0d, expected frame %0d, the frame agreed at the last reset (frame starts %s)",
+                      left_frame, realign_frame, starts_text()));
+    end
+
+    // Stop each source after its own second band
+    u_left_source.band_limit = left_frame + 2;
+    u_hist_source.band_limit = hist_frame + 2;
+    u_field_source.band_limit = field_frame + 2;
+    wait_outputs((realign_frame + 2) * BAND_BEATS, 16000, "reset_storm two bands after the last reset");
+    drain(200);
+    axil_read(BAND_COUNT, data);
+    if (data !== 2) begin
+      error($sformatf("BAND_COUNT %0d after two bands, expected 2", data));
+    end
+    $display("cycle %0d: bands %0d and %0d checked on both outputs; frame starts at most %0d apart after a pulse",
+             cycle, realign_frame, realign_frame + 1, spread_max);
+  endtask
+
+  // Inputs that wait at the agreed frame's first beat
+  bit wait_started [3];
+  longint wait_start_cycle [3];
+  longint wait_accepted [3];
+  bit wait_offer_held [3];
+  logic [127:0] wait_offer [3];
+  bit wait_reported [3];
+
+  function automatic longint source_accepted(int which);
+    case (which)
+      0: return u_left_source.accepted;
+      1: return u_hist_source.accepted;
+      default: return u_field_source.accepted;
+    endcase
+  endfunction
+
+  function automatic longint source_tuser_beat(int which);
+    case (which)
+      0: return u_left_source.last_tuser_beat;
+      1: return u_hist_source.last_tuser_beat;
+      default: return u_field_source.last_tuser_beat;
+    endcase
+  endfunction
+
+  function automatic longint source_next_beat(int which);
+    case (which)
+      0: return u_left_source.next_beat;
+      1: return u_hist_source.next_beat;
+      default: return u_field_source.next_beat;
+    endcase
+  endfunction
+
+  // Absolute beat of the agreed frame's first beat on one input
+  function automatic longint agreed_beat(int which);
+    return realign_frame * frame_bands * (which == 2 ? FIELD_BEATS : BAND_BEATS);
+  endfunction
+
+  // Hold a source's tvalid low from its next beat, or let it go on
+  // A beat already offered stays offered until it is taken, as AXI4-Stream requires.
+  task automatic hold_source(int which, bit hold);
+    longint pause_end;
+    pause_end = hold ? longint'(1) << 40 : -1;
+    case (which)
+      0: u_left_source.pause_until = pause_end;
+      1: u_hist_source.pause_until = pause_end;
+      default: u_field_source.pause_until = pause_end;
+    endcase
+  endtask
+
+  function automatic string input_names(bit chosen [3]);
+    string text;
+    text = "";
+    for (int k = 0; k < 3; k++) begin
+      if (chosen[k]) begin
+        text = {text, text == "" ? "" : " and ", source_name(k)};
+      end
+    end
+    return text;
+  endfunction
+
+  // Watch the input pins until each waiting input has taken the agreed frame's first beat, then for a number of cycles
+  task automatic watch_wait(bit waiting [3], int cycles, int timeout, string what);
+    bit valid [3];
+    bit ready [3];
+    bit user [3];
+    logic [127:0] data [3];
+    bit all_started;
+    longint start;
+    int watched;
+    start = cycle;
+    watched = 0;
+    while (watched < cycles) begin
+      next_sample();
+      valid = '{s_axis_left_tvalid, s_axis_hist_tvalid, s_axis_field_tvalid};
+      ready = '{s_axis_left_tready, s_axis_hist_tready, s_axis_field_tready};
+      user = '{s_axis_left_tuser, s_axis_hist_tuser, s_axis_field_tuser};
+      data = '{s_axis_left_tdata, s_axis_hist_tdata, 128'(s_axis_field_tdata)};
+      all_started = 1;
+      for (int k = 0; k < 3; k++) begin
+        if (!waiting[k]) begin
+          continue;
+        end
+
+        // Note the frame start that ends the discard
+        if (!wait_started[k]) begin
+          if (valid[k] && ready[k] && user[k]) begin
+            wait_started[k] = 1;
+            wait_start_cycle[k] = cycle;
+            $display("cycle %0d: %s: %s input took the frame start at beat %0d", cycle, what, source_name(k),
+                     source_next_beat(k));
+          end else begin
+            all_started = 0;
+          end
+          continue;
+        end
+
+        // Check that the input holds tready low
+        if (ready[k] && !wait_reported[k]) begin
+          wait_reported[k] = 1;
+          error($sformatf("%s: %s input ready %0d cycles after it took the agreed frame's first beat (source beat %0d, tvalid %0b)",
+                          what, source_name(k), cycle - wait_start_cycle[k], source_next_beat(k), valid[k]));
+        end
+
+        // Check that the source keeps offering a beat that was not taken
+        if (wait_offer_held[k] && (!valid[k] || data[k] !== wait_offer[k])) begin
+          error($sformatf("%s: %s source withdrew or changed its beat before it was taken", what, source_name(k)));
+        end
+        wait_offer_held[k] = valid[k] && !ready[k];
+        wait_offer[k] = data[k];
+      end
+      if (all_started) begin
+        watched++;
+      end else if (cycle - start > timeout) begin
+        finish_fail($sformatf("%s: no frame start taken within %0d cycles (frame starts %s)", what, timeout, starts_text()));
+      end
+    end
+  endtask
+
+  // Two core resets, the second while some inputs wait at the agreed frame's first beat and the others are held back
+  task automatic reset_while_waiting(longint band, bit waiting [3]);
+    bit held [3];
+    string what;
+    longint start;
+    longint frame_before;
+    longint started [3];
+    logic [31:0] data;
+    int errors_before;
+
+    for (int k = 0; k < 3; k++) begin
+      held[k] = !waiting[k];
+      wait_started[k] = 0;
+      wait_offer_held[k] = 0;
+      wait_reported[k] = 0;
+    end
+    what = $sformatf("%s waiting", input_names(waiting));
+    $display("cycle %0d: %s: band %0d", cycle, what, band);
+
+    // Hold back the other sources early in the band
+    wait_input_beats(band * BAND_BEATS + 64, 8000, what);
+    for (int k = 0; k < 3; k++) begin
+      hold_source(k, held[k]);
+    end
+    $display("cycle %0d: %s: left at beat %0d of band %0d, %s held back from the next beat", cycle, what,
+             u_left_source.accepted - band * BAND_BEATS, band, input_names(held));
+    wait_outputs(band * BAND_BEATS, 8000, what);
+
+    // Reset in the middle of the band's load
+    wait_cycles(400);
+    $display("cycle %0d: %s: rst_n asserted while band %0d loads, left beat %0d, history beat %0d, field beat %0d", cycle,
+             what, band, u_left_source.accepted, u_hist_source.accepted, u_field_source.accepted);
+    core_reset(8);
+    $display("cycle %0d: %s: rst_n released, frame starts taken %s, agreed frame %0d", cycle, what, starts_text(),
+             realign_frame);
+
+    // Watch the waiting inputs take the agreed frame's first beat and then hold
+    errors_before = errors;
+    watch_wait(waiting, 400, 4000, what);
+    for (int k = 0; k < 3; k++) begin
+      if (!waiting[k]) begin
+        continue;
+      end
+      wait_accepted[k] = source_accepted(k);
+      if (source_tuser_beat(k) != agreed_beat(k) || source_next_beat(k) != agreed_beat(k) + 1) begin
+        error($sformatf("%s: %s input took frame start beat %0d and its source offers beat %0d, expected beat %0d of the agreed frame %0d and then beat %0d",
+                        what, source_name(k), source_tuser_beat(k), source_next_beat(k), agreed_beat(k), realign_frame,
+                        agreed_beat(k) + 1));
+      end
+    end
+    check_resync(what);
+    if (errors == errors_before) begin
+      $display("cycle %0d: %s: %s took only beat 0 of frame %0d and held tready low for 400 cycles, STATUS %08h",
+               cycle, what, input_names(waiting), realign_frame, status_seen);
+    end
+
+    // Reset again while they wait
+    frame_before = realign_frame;
+    $display("cycle %0d: %s: rst_n asserted during the wait", cycle, what);
+    core_reset(8);
+    $display("cycle %0d: %s: rst_n released, frame starts taken %s, %s", cycle, what, starts_text(),
+             realign_text(frame_before));
+    errors_before = errors;
+    watch_wait(waiting, 200, 0, what);
+    for (int k = 0; k < 3; k++) begin
+      if (waiting[k] && source_accepted(k) != wait_accepted[k]) begin
+        error($sformatf("%s: %s input took %0d beats during the wait", what, source_name(k),
+                        source_accepted(k) - wait_accepted[k]));
+      end
+    end
+    if (errors == errors_before) begin
+      $display("cycle %0d: %s: tready still low on %s 200 cycles after the reset, beat 1 of frame %0d offered", cycle,
+               what, input_names(waiting), realign_frame);
+    end
+
+    // Release the held sources
+    expect_outputs_from(band + 1);
+    for (int k = 0; k < 3; k++) begin
+      hold_source(k, 0);
+    end
+    $display("cycle %0d: %s: %s released", cycle, what, input_names(held));
+
+    // Check that every input started on the agreed frame
+    start = cycle;
+    while (!m_axis_left_tvalid && !m_axis_right_tvalid) begin
+      if (cycle - start > 8000) begin
+        finish_fail($sformatf("%s: no output %0d cycles after the held sources went on (frame starts %s)", what,
+                              cycle - start, starts_text()));
+      end
+      next_sample();
+    end
+    started[0] = start_frame(u_left_source.last_tuser_beat, BAND_BEATS);
+    started[1] = start_frame(u_hist_source.last_tuser_beat, BAND_BEATS);
+    started[2] = start_frame(u_field_source.last_tuser_beat, FIELD_BEATS);
+    $display("cycle %0d: %s: first output valid, inputs started on frames left %0d, history %0d, field %0d, expected frame %0d",
+             cycle, what, started[0], started[1], started[2], realign_frame);
+    for (int k = 0; k < 3; k++) begin
+      if (started[k] != realign_frame) begin
+        error($sformatf("%s: %s input started on frame %0d, expected the agreed frame %0d", what, source_name(k),
+                        started[k], realign_frame));
+      end
+    end
+
+    // Check the agreed frame and the next band on both outputs
+    wait_outputs((band + 3) * BAND_BEATS, 16000, what);
+    axil_read(BAND_COUNT, data);
+    if (data !== 2) begin
+      error($sformatf("%s: BAND_COUNT %0d after two bands, expected 2", what, data));
+    end
+    $display("cycle %0d: %s: bands %0d and %0d checked on both outputs", cycle, what, band + 1, band + 2);
+  endtask
+
+  // Core resets while left and history, left alone, or the field alone wait for the other inputs
+  task automatic test_reset_wait();
+    load_case("workload");
+    set_frame_bands(1);
+    axil_write(FRAME_SIZE, 32'h0001_0001);
+    write_frame_values(0);
+    axil_write(CTRL, 32'h1);
+    $display("cycle %0d: frames of 1 band, source band b repeats case band b mod %0d", cycle, case_bands);
+    start_sources(longint'(1) << 30, 1);
+    reset_while_waiting(1, '{1, 1, 0});
+    reset_while_waiting(4, '{1, 0, 0});
+    reset_while_waiting(7, '{0, 0, 1});
   endtask
 
   task automatic test_config();
@@ -2353,6 +2747,8 @@ module sxe_tb;
       "reset_edge": test_reset_edge();
       "reset_random": test_reset_random();
       "reset_disabled": test_reset_disabled();
+      "reset_storm": test_reset_storm();
+      "reset_wait": test_reset_wait();
       "config": test_config();
       default: finish_fail($sformatf("unknown test %s", name));
     endcase

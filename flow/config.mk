@@ -161,6 +161,12 @@ export SKIP_REPORT_METRICS    = 1
 # Global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL   = $(SXE_FLOW_DIR)/global_route_prepare.tcl
 export SXE_GRT_HOLD_MARGIN    = 20
+# Gates whose registers end after SXE_GRT_CLOCK_LATE on this stage's global
+# route are lifted towards SXE_GRT_CLOCK_TARGET. The routed layout read
+# 7.4 ps under this stage in run r23 and 22.0 ps under it in run r21, so
+# 340 ps leaves the 350 ps cap a margin.
+export SXE_GRT_CLOCK_LATE     = 340
+export SXE_GRT_CLOCK_TARGET   = 325
 export POST_GLOBAL_ROUTE_TCL  = $(SXE_FLOW_DIR)/global_route_report.tcl
 
 # The kit's LEFs carry no antenna rules, so antenna repair has nothing to

@@ -196,6 +196,14 @@ sxe_clock_route
 sxe_insertion_report "cts before moves" clk
 sxe_port_clock_report "cts before moves"
 
+# Route the moves incrementally from here on
+# A second full route in one session reads the clock later than the first:
+# in run r26's clock stage the tree read 387.1 ps on the first route and
+# 447.8 ps on a third after its gate lifts had been undone, so the rounds
+# were judged against a bias of tens of ps.
+set ::sxe_route_incremental 1
+global_route -start_incremental
+
 # Lift late gates up their padding, then late leaf buffers up their branch
 # One round, with thresholds above the cap: on global-route parasitics the
 # lifted nets read later than the routed layout does. Run r16's tree read
@@ -203,32 +211,6 @@ sxe_port_clock_report "cts before moves"
 # moves on extracted parasitics, took it to 342.1 ps once routed, while a
 # fresh global route after the same gate lifts in run r18's trials read a
 # few ps later than before them.
-# Each round of lifts is judged on a fresh global route of the clock
-# A lift's estimate leaves out the wire that the new connection adds and the
-# load that it puts on the higher net. In run r21 the leaf lifts moved four
-# spare flops' split buffers onto one net of clk's tree with estimates of
-# 272 to 277 ps, and after the leaf and port rounds the latest register was
-# a spare flop below that net at 398.8 ps, against 364.2 ps after the gate
-# lifts. A lift that does not bring its own register or gate 3 ps earlier
-# is undone, and if the latest register of clk is then still later than
-# before the round, the whole round is.
-proc sxe_judge_round {label before} {
-  sxe_clock_route
-  lassign [sxe_check_moves] kept undone
-  set after [lindex [sxe_insertion clk] 3]
-  if {$after > $before} {
-    set undone [expr {$undone + [sxe_undo_moves]}]
-    set kept 0
-    sxe_clock_route
-    utl::info FLW 979 [format "cts: %s undone, the latest register read %.1f ps after them against %.1f ps before" \
-      $label $after $before]
-  }
-  utl::info FLW 978 "cts: $kept $label kept and $undone undone"
-  lappend ::sxe_kept_moves {*}$::sxe_moves
-  set ::sxe_moves {}
-  set ::sxe_checks {}
-  return $kept
-}
 set ::sxe_kept_moves {}
 set ::sxe_moves {}
 set ::sxe_checks {}
@@ -293,8 +275,10 @@ foreach inst $clock_cells {
   $inst setPlacementStatus PLACED
 }
 
-# Report insertion on a fresh global route of the finished stage
+# Report insertion on the stage's route, brought up to date for the repair
 sxe_clock_route
+global_route -end_incremental
+set ::sxe_route_incremental 0
 sxe_insertion_report "cts after repair" clk
 sxe_port_clock_report "cts after repair"
 estimate_parasitics -placement

@@ -8,3 +8,18 @@
 # 18.0 ps at the fast corner with 259 hold buffers.
 set ::env(HOLD_SLACK_MARGIN) $::env(SXE_GRT_HOLD_MARGIN)
 utl::info FLW 968 "global route: hold margin of the repair $::env(HOLD_SLACK_MARGIN) ps"
+
+# Lock the clock tree's cells through the repair
+# The legalization after each repair would otherwise move them, as it did
+# at the clock stage of run r18, where the latest register came out 18 ps
+# later for it.
+set ::sxe_clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [expr {[$inst findITerm Y] ne "NULL" ? [$inst findITerm Y] : [$inst findITerm GCLK]}]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK" \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend ::sxe_clock_cells $inst
+  }
+}
+utl::info FLW 966 "global route: [llength $::sxe_clock_cells] clock tree cells locked"

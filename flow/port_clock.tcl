@@ -383,31 +383,50 @@ proc sxe_gate_latest {inst} {
 
 # Padding buffers above a clock gate
 # The tree builder pads the clock of a gate whose branch it expects to be
-# short. A padding chain is found by its structure: each of its buffers
-# drives only the next buffer of the chain or clock gates' clock pins. The
-# chain is listed from the gate upwards. In run r16 both lane gates of
-# capture bank [1][1] hang on one padding buffer's net, so a load count of
-# one would miss them.
+# short with its delay buffers (delaybuf_*). A padding chain is a run of
+# them in which each drives only the next one, clock gates' clock pins, or
+# other buffers that lead only to clock gates. The chain is listed from the
+# gate upwards. In run r16 both lane gates of capture bank [1][1] hang on
+# one padding buffer's net, so a load count of one would miss them, and in
+# run r23 the padding buffer of the latest lane gate also fed a second
+# padding buffer, which stopped a chain that allowed gates alone. The tree's
+# own buffers above it can drive gates alone too, so the name tells them
+# apart.
+proc sxe_padding_only {net skip} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {$sink eq $skip} {
+      continue
+    }
+    if {[sxe_cell_kind $sink] eq "gate" && [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    if {[string match BUF* [[$sink getMaster] getName]]} {
+      set below [[$sink findITerm Y] getNet]
+      if {$below ne "NULL" && [sxe_padding_only $below ""]} {
+        continue
+      }
+    }
+    return 0
+  }
+  return 1
+}
+
 proc sxe_padding_chain {gate} {
   set chain {}
   set below ""
   set net [[$gate findITerm CLK] getNet]
   while {$net ne "NULL"} {
     set driver [sxe_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || ![string match delaybuf_* [[$driver getInst] getName]]} {
       break
     }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set sink [$iterm getInst]
-      if {$sink eq $below} {
-        continue
-      }
-      if {[sxe_cell_kind $sink] ne "gate" || [[$iterm getMTerm] getName] ne "CLK"} {
-        return $chain
-      }
+    if {![sxe_padding_only $net $below]} {
+      break
     }
     set below [$driver getInst]
     lappend chain $below
@@ -491,12 +510,25 @@ proc sxe_gate_lifts {threshold target} {
 }
 
 # Route the block globally and time it on those parasitics
-# An incremental global route left the moved pins' new wires out of the
-# parasitics: the clock stage of run r18's first attempt read 343.7 ps after
-# its moves, and a fresh global route of the same tree 413.0 ps.
+# A second full global route in one session reads the clock later than the
+# first: on run r23's global-route database a first route read the latest
+# register at 361.0 ps and a second one of the same database 373.6 ps. Run
+# r18's clock stage read 343.7 ps after an incremental route of its moves
+# and 413.0 ps on a second full route, which was taken then for the true
+# figure. With sxe_route_incremental set, the caller holds an incremental
+# route open, and each call routes only the nets that changed since the
+# last one.
+set ::sxe_route_args {}
+set ::sxe_route_incremental 0
 proc sxe_clock_route {} {
-  global_route
-  estimate_parasitics -global_routing
+  if {$::sxe_route_incremental} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    global_route {*}$::sxe_route_args
+    estimate_parasitics -global_routing
+  }
 }
 
 # Keep the moves of a round that brought their register or gate at least
@@ -564,4 +596,31 @@ proc sxe_remove_idle_buffers {} {
   }
   utl::info FLW 977 "$removed clock buffers without a load removed"
   return $removed
+}
+
+# Each round of lifts is judged on a global route of the clock
+# A lift's estimate leaves out the wire that the new connection adds and the
+# load that it puts on the higher net. In run r21 the leaf lifts moved four
+# spare flops' split buffers onto one net of clk's tree with estimates of
+# 272 to 277 ps, and after the leaf and port rounds the latest register was
+# a spare flop below that net at 398.8 ps, against 364.2 ps after the gate
+# lifts. A lift that does not bring its own register or gate 3 ps earlier
+# is undone, and if the latest register of clk is then later than before
+# the round by more than the tolerance, the whole round is.
+proc sxe_judge_round {label before {stage cts} {tolerance 0}} {
+  sxe_clock_route
+  lassign [sxe_check_moves] kept undone
+  set after [lindex [sxe_insertion clk] 3]
+  if {$after > $before + $tolerance} {
+    set undone [expr {$undone + [sxe_undo_moves]}]
+    set kept 0
+    sxe_clock_route
+    utl::info FLW 979 [format "%s: %s undone, the latest register read %.1f ps after them against %.1f ps before" \
+      $stage $label $after $before]
+  }
+  utl::info FLW 978 "$stage: $kept $label kept and $undone undone"
+  lappend ::sxe_kept_moves {*}$::sxe_moves
+  set ::sxe_moves {}
+  set ::sxe_checks {}
+  return $kept
 }

@@ -178,12 +178,14 @@ transfer during a reset.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - Clears the pipeline and the streams, and keeps the configuration. The
-       three input streams realign on the first frame whose first beat
-       (marked with ``tuser``) none of them had taken. No input is ready
-       before the load phase, so with ``ENABLE`` clear your sources wait.
-       They may run on through ``rst_n`` alone from any point. If they restart at a frame
-       start instead, assert ``ctl_rst_n`` with ``rst_n``, which makes each
-       stream start on its next frame start.
+       three input streams realign on one frame, as the specification's
+       Resets section describes, and each waits at that frame's first beat
+       (marked with ``tuser``) for the other two. No input is ready before the load
+       phase, so with ``ENABLE`` clear your sources wait. They may run on
+       through ``rst_n`` alone from any point, and ``rst_n`` may come as
+       often as you like: the streams never drift apart. If the sources
+       restart at a frame start instead, assert ``ctl_rst_n`` with
+       ``rst_n``, which makes each stream start on its next frame start.
    * - ``ctl_rst_n``
      - 4 ``ctl_clk`` cycles
      - Returns the registers to their defaults. The engine stops after the

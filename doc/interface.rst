@@ -116,20 +116,22 @@ Input streams
 taken its band's beats (1,024 frame beats or 136 field beats). It may also be
 low for single cycles inside the load phase. Input ``tlast`` is not read.
 
-After a core reset the three streams realign on one frame, the first frame
-whose first beat none of them had taken before the reset. Each stream
-discards beats in the load phase until the first beat of that frame, which
-becomes beat 0 of the frame's first band. No input is ready outside the load
+After a core reset the three streams realign on one frame, the agreed frame.
+Each stream discards beats in the load phase until the first beat of the
+agreed frame, takes it as beat 0 of the frame's first band, and then holds
+``tready`` low until the other two streams have taken theirs. If ``rst_n``
+comes while some but not all of the streams have taken that beat, the agreed
+frame stays. Otherwise it becomes the first frame whose first beat none of
+the streams had taken before the reset. No input is ready outside the load
 phase, so while ``ENABLE`` is clear after a reset the sources wait. Sources
-may run on through the reset from any point of their frames, and a source
-may stall for any time, so long as the streams do not drift 8 or more frame
-starts apart. That takes several core resets in a row, each before some
-source has sent the first beat of the frame that the streams realign on, as
-when one source sends nothing. When both resets assert together the engine
-forgets which frame starts each stream has taken, so each stream
-starts on its next beat with ``tuser``: the sources must then restart at a
-frame start, or run on from a point at which every stream has taken the
-same frames' first beats.
+may run on through the reset from any point of their frames, and there is no
+limit on how many core resets come or how close together, or on how long a
+source stalls: the streams always realign on one frame, and a source that
+sends nothing only holds the other two at the agreed frame's first beat.
+When both resets assert together the engine forgets which frame starts each
+stream has taken, so each stream starts on its next beat with ``tuser``: the
+sources must then restart at a frame start, or run on from a point at which
+every stream has taken the same frames' first beats.
 
 Output streams
 ~~~~~~~~~~~~~~

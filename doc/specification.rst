@@ -230,7 +230,9 @@ process phase is 2,048 item cycles.
 
 With sources that are always valid, the load phase lasts 1,027 cycles: the
 first beats are taken in its second cycle, and the process phase starts 2
-cycles after the last beat, once it is written. The process phase then lasts
+cycles after the last beat, once it is written. The first band after a reset
+loads for 2 cycles more, while the streams wait for each other at the agreed
+frame's first beat. The process phase then lasts
 its item cycles, its stall cycles and 53 cycles without an item: 5 from its
 start to the first item, 3 at the start of each row but the first (45) while
 the field unit loads the row's tile window, and 3 from the last item until
@@ -491,21 +493,23 @@ Each input stream counts the beats with ``tuser`` that it takes or discards,
 modulo 16, and the counts survive ``rst_n`` alone. In running order the three
 counts differ by one at most, because the load phase of a frame's first band
 starts only when every stream holds the band before it. After ``rst_n`` the
-streams realign on the frame that follows the latest frame start that any of
-them has taken. Each stream discards beats in the load phase until the first
-beat of that frame, which becomes beat 0 of the frame's first band. No stream
-takes a beat outside the load phase, so resets while ``ENABLE`` is 0 move no
-stream on. A stream that was
-behind, such as one whose source had not yet sent the loading frame's first
-beat, therefore discards one frame more than the others, and a reset that
-comes while the streams still realign moves the frame on only past the frame
-starts that some stream has already taken. The streams realign correctly as
-long as they are fewer than 8 frame starts apart. Only several resets in a
-row, each of which comes before some source has sent the first beat of the
-frame that the streams realign on, can exceed that, as when one source sends
-nothing.
+streams realign on one frame, the agreed frame. Each stream discards beats in
+the load phase until the first beat of the agreed frame, takes it as beat 0
+of the frame's first band, and then holds ``tready`` low until the other two
+streams have taken theirs, so that the three load the band together. At each
+``rst_n`` the agreed frame stays if some but not all of the streams have taken
+its first beat, and otherwise becomes the frame that follows the latest frame
+start that any stream has taken. A stream that waits keeps its beat 0 in
+memory through the reset. No stream takes a beat outside the load phase, so
+resets while ``ENABLE`` is 0 move no stream on.
 
-Sources may therefore run on through ``rst_n`` alone from any point of their
+A stream with short bands therefore cannot run ahead of the others, and the
+three counts never lie more than two frame starts apart. The streams realign
+on one frame however many core resets come and however close together, and
+a source that stalls or sends nothing only holds the other two at the agreed
+frame's first beat.
+
+Sources may run on through ``rst_n`` alone from any point of their
 frames. A source that restarts at a frame start during ``rst_n`` alone is
 realigned correctly only if every stream had taken the same frames' first
 beats before the reset, because a restarted frame cannot be told from the
@@ -666,6 +670,19 @@ with that reason:
   resets the field stream realigned on a different frame. The testbench's
   ``reset_disabled`` fails on the RTL before the change. Each frame stream
   loses its hold flop and the flop that duplicated ``tready``.
+* Commit 1c66bee makes a stream that takes the agreed frame's first beat
+  wait for the other two, and keeps the agreed frame at a core reset while
+  some but not all of them wait. Before it, core resets that came faster
+  than a frame of the left and history inputs let the field input, whose
+  bands are 136 beats long, take one frame start more at every reset while
+  left and history were still discarding their 1,024-beat bands. Their
+  counts drifted apart by about one for every two resets until the
+  modulo-16 comparison took the wrong stream as the latest, and frames
+  combined the left-eye and history beats of one frame with the field of a
+  later one. The testbench's ``reset_storm`` fails on the RTL before the
+  change, with the field input 16 frames ahead after 20 resets. Band control
+  gains five flops, each frame stream two and the field load one, and the
+  outline above is kept.
 
 Placement
 ~~~~~~~~~
@@ -707,25 +724,42 @@ branches of one capture bank sat below two delay buffers and held the
 latest registers of the block (394.4 ps at SS against the 350 ps cap) and
 the two port registers 87 ps after the mean. The clock stage therefore
 makes its moves itself, right after the split and before its timing repair,
-on the parasitics of a fresh global route. It moves the clock pin of each
-gate whose registers end after 355 ps up its padding chain, then lifts the
-buffer of each register still after 352 ps up its own gated branch, never
-past a gate, aiming at 335 to 340 ps, and lifts any port register more than
-35 ps after the mean the same way. Each of the three rounds is judged on a
-fresh global route of the clock: a lift that does not bring its own
-register or gate 3 ps earlier is undone, and the whole round is undone if
-the latest ``clk`` register then reads later than before it. A lift's
-estimate leaves out the wire that the new connection adds and the load it
-puts on the higher net, and in run r21, whose rounds were not judged, the
-leaf lifts moved four spare flops' split buffers onto one net of the tree
-and the latest register went from 364.2 to 398.8 ps. A padding chain is found by structure:
-each of its buffers drives only the next buffer of the chain or clock
-gates' clock pins (in run r16 both lane gates of bank [1][1] hang on one
-padding buffer's net). Buffers that the moves leave without a load are
-removed, and the tree's cells are locked through the stage's repair
-legalization. The thresholds lie above the cap because global-route
-parasitics read the tail later than the routed layout: run r16's tree read
-407.8 ps there against 394.4 ps extracted. The tree is then routed once.
+on global-route parasitics. It moves the clock pin of each gate whose
+registers end after 355 ps up its padding chain, then lifts the buffer of
+each register still after 352 ps up its own gated branch, never past a
+gate, aiming at 335 to 340 ps, and lifts any port register more than 35 ps
+after the mean the same way. A padding chain is a run of the tree builder's
+delay buffers (``delaybuf_*``) in which each drives only the next one, clock
+gates' clock pins or other buffers that lead only to gates (in run r16 both
+lane gates of bank [1][1] hang on one padding buffer's net, and in run r23
+the padding buffer of the latest lane gate also fed a second one).
+
+Each round of lifts is judged on the global route: a lift that does not
+bring its own register or gate 3 ps earlier is undone, and the whole round
+is undone if the latest ``clk`` register then reads later than before it. A
+lift's estimate leaves out the wire that the new connection adds and the
+load it puts on the higher net, and in run r21, whose rounds were not
+judged, the leaf lifts moved four spare flops' split buffers onto one net of
+the tree and the latest register went from 364.2 to 398.8 ps. The first
+route of the stage is a full one and every later one is incremental,
+routing only the nets that changed, because a second full route in one
+session reads the same tree later: in run r26's clock stage the first route
+read 387.1 ps and a third one 447.8 ps, after the gate lifts had been undone
+on that bias. Buffers that the moves leave without a load are removed, and
+the tree's cells are locked through the stage's repair legalization.
+
+The global-route stage lifts once more, after its own repairs, because its
+reading is the one that the routed layout follows (run r23: 358.8 ps there,
+351.4 ps extracted), while the clock stage's routes precede two timing
+repairs (on run r23's database a first route before the global-route
+stage's repair read the tree 35 ps later than one after it). Gates whose
+registers end after 340 ps are lifted up their padding, then the buffers
+above registers still after 340 ps, spare flops among them, aiming at
+325 ps. Each round is routed incrementally and judged as at the clock
+stage, except that a round is kept unless the latest register reads more
+than 3 ps later, the spread of two routes of the same tree. Hold is then
+repaired again with the stage's 20 ps margin, and the clock tree's cells
+stay locked through the stage's repairs.
 
 Slew and capacitance repair at placement and global route aims 20% under
 the limits, since global-route wires read shorter than the routed ones: run

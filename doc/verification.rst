@@ -90,9 +90,10 @@ sign-off run on 12 threads the bench check took 105 s with its build.
        checked after the resets.
    * - ``reset_twice``
      - ``rst_n`` during band 1 of a frame of three bands, and again once the
-       field input has taken ten beats of the next frame while left and
-       history still discard. All three inputs start on the frame after
-       that one, and two frames are checked.
+       field input has taken the next frame's first beat and waits, taking
+       nothing more for 20 cycles, while left and history still discard.
+       The agreed frame is kept, all three inputs start on it, and two
+       frames are checked.
    * - ``reset_hold``
      - both resets together in mid-load, and later ``rst_n`` alone in
        mid-load with ``ENABLE`` cleared. For 400 cycles after each reset
@@ -102,8 +103,9 @@ sign-off run on 12 threads the bench check took 105 s with its build.
    * - ``reset_edge``
      - a second ``rst_n`` that falls in the cycle in which the left input
        first offers the next frame's first beat, with ``tready`` already
-       low. That beat is not taken, and all three inputs start on the frame
-       after it.
+       low. That beat is not taken, the field input has taken its own and
+       waits, so the agreed frame is kept, and three bands are checked from
+       it.
    * - ``reset_random``
      - 24 ``rst_n`` pulses of 8 to 400 cycles at random points, with sources
        that run on through them: at random times, soon after the previous
@@ -114,10 +116,12 @@ sign-off run on 12 threads the bench check took 105 s with its build.
        second pulse 1 to 4 cycles after the first ends. The sources pause at
        random, and one of them at times holds ``tvalid`` low for half a band
        to several frames. After each pulse the outputs are expected from
-       frame ``max(count)``, where ``count`` is each source's number of
+       the agreed frame, which the bench derives by the rule of the
+       specification's Resets section from each source's number of
        transferred beats with ``tuser``. Every beat that appears is checked,
-       ``RESYNC`` is checked against the counts, and at least two whole bands
-       are checked after the last pulse.
+       ``RESYNC`` is checked against the counts, the counts must never lie
+       more than two apart before a pulse, and at least two whole bands are
+       checked after the last pulse.
    * - ``reset_disabled``
      - both resets at power-up with every source valid in every cycle and
        ``ENABLE`` clear, one-band frames, and nine ``rst_n`` pulses of 8
@@ -127,6 +131,30 @@ sign-off run on 12 threads the bench check took 105 s with its build.
        are checked pixel by pixel. On the RTL in which left and history took
        a frame start outside the load phase, left and history started on
        frame 16 and the field input on frame 0.
+   * - ``reset_storm``
+     - both resets at power-up, one-band frames, ``ENABLE`` set and every
+       source valid in every cycle. After the first band has come out,
+       ``rst_n`` is pulsed 20 times, low for 8 to 15 cycles and then high
+       for 250 to 600, so that each pulse comes within about one frame of
+       the left and history inputs. After every pulse the three counts of
+       frame starts must lie within one of each other. All three inputs
+       must then start on the agreed frame, and two bands are checked pixel
+       by pixel. On the RTL in which a stream did not wait at the agreed
+       frame's first beat, the counts were left 10, history 10 and field 27
+       after the 20th pulse, and the field input started 16 frames after
+       left and history.
+   * - ``reset_wait``
+     - one-band frames with sources that run on. In three rounds, left and
+       history, left alone, and the field input alone are made to wait at
+       the agreed frame's first beat by holding the other sources' ``tvalid``
+       low after a first ``rst_n``. From the pins, each waiting input must
+       take exactly that beat and then hold ``tready`` low for 400 cycles
+       while its source keeps offering beat 1. A second ``rst_n`` comes during
+       the wait: the agreed frame is kept and no beat is taken for 200 cycles.
+       The held sources then go on, all three inputs must start on the agreed
+       frame, and two bands are checked pixel by pixel. A copy of the RTL in
+       which the left and history ports were ready again two cycles after
+       that beat, and so took beat 1 before waiting, failed it.
    * - ``reset_ctl``
      - ``ctl_rst_n`` alone in mid-traffic, an access in the first cycle after
        it, the frame in flight completes
@@ -137,9 +165,9 @@ sign-off run on 12 threads the bench check took 105 s with its build.
      - a configuration write during a frame applies from the next frame
 
 ``signoff`` takes twelve runs at most, so ``reset_core``, ``reset_behind``,
-``reset_twice``, ``reset_hold``, ``reset_edge``, ``reset_random`` and
-``reset_disabled`` share one run
-(``+test=reset_core,reset_behind,reset_twice,reset_hold,reset_edge,reset_random,reset_disabled``).
+``reset_twice``, ``reset_hold``, ``reset_edge``, ``reset_random``,
+``reset_disabled``, ``reset_storm`` and ``reset_wait`` share one run
+(``+test=reset_core,reset_behind,reset_twice,reset_hold,reset_edge,reset_random,reset_disabled,reset_storm,reset_wait``).
 Each test of the list starts from both resets at their minimum lengths, and
 each can still be run alone. ``reset_twice`` runs the workload case in frames
 of three bands. The case's expected beats still hold, because a band's output
@@ -148,17 +176,9 @@ depends only on its own inputs, fraction and threshold.
 ``reset_random`` takes ``+seed=N``, which picks the case (workload,
 conflicts or edges), a frame of 1 to 3 bands and every random choice, and
 ``+resets=N`` for the number of pulses. It starts from both resets and then
-pulses ``rst_n`` alone, because both resets together clear the counts. While
-one source sends nothing, each pulse can move the inputs one frame start
-further apart, and the specification supports fewer than 8. Before a pulse at
-which the counts are 7 apart, the bench therefore lets the sources run until
-they are at most 5 apart. Seeds 1 to 200, and seeds 1001 to 1060 with
-``+resets=150``, pass (13,800 pulses, with the counts up to 6 apart at a
-pulse). Two copies of the RTL that pass the five directed reset tests fail it:
-one counts a field frame start offered in the cycle in which ``rst_n`` fell,
-which the port did not take, and one finds the latest count by a plain
-comparison of the 4-bit counts, which fails where they wrap. The shared run uses seed 5, which
-catches both copies.
+pulses ``rst_n`` alone, because both resets together clear the counts.
+Seeds 1 to 100 of ``reset_random`` with ``reset_storm`` pass, with the counts
+at most one apart at every pulse. The shared run uses seed 5.
 
 The bench was seen to fail on 13 faults injected at the design's ports in a
 wrapper kept outside the repository, among them a flipped data bit, a lost
@@ -175,7 +195,7 @@ Coverage and mutants
 
 ``signoff`` measures line and branch coverage over the bench runs and draws
 mutants from the RTL. Both pass their bars at three lanes. The runs cover
-all 650 lines and 211 branches. They catch all 30 mutants of the general
+all 670 lines and 218 branches. They catch all 30 mutants of the general
 draw and 19 of the 20 in control logic, where two others were proved
 equivalent. The one that survives is the loss of the reset term in the
 clock-gate enable of one output FIFO entry. No test can catch it, because the
@@ -184,8 +204,16 @@ read.
 
 A mutant that removes ``reset`` from the clear of the beat counter in
 ``sxe_stream_in`` (``taken``) cannot be caught either. An input is ready only
-in the load phase, so ``load_start`` always clears the count before the port
-can take a beat. A copy of the RTL with that change passes all twelve runs.
+in the load phase, so ``load_start`` always sets the count before the port
+can take a beat. A copy of the RTL with that change passed all twelve runs
+of the bench before ``reset_storm`` and ``reset_wait`` were added; it was not
+run against them.
+
+Until ``reset_wait`` was added, the mutation check also left a survivor in
+the flop that holds an input's ``tready`` low in the second cycle after the
+agreed frame's first beat (``hold_q`` in ``sxe_stream_in`` stuck at 0): a
+stream then took beat 1 before it waited, which no test saw unless a reset
+came during the wait.
 
 Four-state reset check
 ----------------------

@@ -84,7 +84,7 @@ ORFS = scripts/restamp.sh && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 	SXE_DESIGN_JSON=$(DESIGN_JSON) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: all synth floorplan gpl place cts route final eco views clock-report clock-trial route-trial signoff check-gpl floorplan-check place-timing picture clean-flow
+.PHONY: all synth floorplan gpl place cts route final eco eco-vt views clock-report clock-trial route-trial signoff check-gpl floorplan-check place-timing picture clean-flow
 
 all: place
 
@@ -166,6 +166,26 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_clock.odb
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb flow/final_prepare.tcl flow/final_timing.tcl
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 
+# Threshold-voltage ECO on the routed base: cells on paths that miss setup at
+# SS by less than ECO_VT_MARGIN ps move to a faster threshold voltage of the
+# same footprint, so no wire changes, unless fast-corner hold would fall
+# under ECO_VT_HOLD_FLOOR ps. It writes the eco variant only when it swaps a
+# cell. Run r27's routed base missed setup at SS by 0.9 ps on one port path
+# (s_axis_field_tuser to the field port's ready register).
+ECO_VT_MARGIN ?= 3
+ECO_VT_HOLD_FLOOR ?= 5
+
+eco-vt: final
+	@mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.*
+	$(ORFS) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt SXE_ECO_RESULTS=$(abspath $(ECO_RESULTS)) \
+		SXE_ECO_BASE_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) SXE_ECO_VT_MARGIN=$(ECO_VT_MARGIN) \
+		SXE_ECO_VT_HOLD_FLOOR=$(ECO_VT_HOLD_FLOOR)
+	tail -n 1 $(FLOW_LOGS)/eco_vt.log | grep -qx 'eco vt: done' || \
+		{ echo "eco vt failed, see $(FLOW_LOGS)/eco_vt.log"; exit 1; }
+	grep 'FLW-095[0-3]' $(FLOW_LOGS)/eco_vt.log
+	if [ -f $(ECO_RESULTS)/5_route.odb ]; then $(ORFS) FLOW_VARIANT=eco do-finish do-gds; fi
+
 # Hand-off views
 # The kit has one extraction model, so one SPEF serves every corner. The
 # typical corner is not one of the flow's, so its Liberty list is named here
@@ -241,15 +261,17 @@ route-trial:
 # and the target fails if any of them failed. From a clean checkout every
 # stage is built; in a kept build folder a stage is built again when the
 # content of one of its inputs has changed (scripts/restamp.sh).
-# By default the routed base is judged; ECO=1 runs the timing ECO on it
-# first (make eco) and judges the ECO's layout.
-ECO ?= 0
+# By default the threshold-voltage ECO runs on the routed base (make
+# eco-vt) and its layout is judged, or the base when it swaps nothing;
+# ECO=1 runs the timing ECO instead (make eco), and ECO=0 judges the base.
+ECO ?= vt
 
 signoff:
 	$(MAKE) --no-print-directory final FLOW_WORK=$(FLOW_WORK)
 	@status=0; \
 	if [ "$(ECO)" = 1 ]; then $(MAKE) --no-print-directory eco FLOW_WORK=$(FLOW_WORK) || status=1; \
-	else echo "make signoff: ECO=0, the timing ECO is left out"; fi; \
+	elif [ "$(ECO)" = vt ]; then $(MAKE) --no-print-directory eco-vt FLOW_WORK=$(FLOW_WORK) || status=1; \
+	else echo "make signoff: ECO=0, no ECO runs"; fi; \
 	variant=base; [ -f $(ECO_RESULTS)/6_final.odb ] && variant=eco; \
 	$(MAKE) --no-print-directory views FLOW_WORK=$(FLOW_WORK) || status=1; \
 	echo "make signoff: judging the $$variant variant"; \

@@ -204,14 +204,19 @@ are named by their ``+test`` argument.
        built.
      - serious
      - The clock moves run right after the split and before the timing
-       repair of the clock stage, on global-route parasitics.
+       repair of the clock stage, on global-route parasitics, and again
+       after the global-route stage's repair, each round judged on
+       incremental routes.
      - run r18's clock-stage record: the moves run there, but on the tree
        with spare cells they did not close the cap (393.7 ps on a fresh
        global route, 400.0 ps extracted); run r19's clock-stage record:
        with clock nets on M5 to M7 the stage ended at 369.1 ps and the
        routed base read 355.1 ps extracted; run r23's record: with each
        round of lifts judged on a fresh global route, 358.8 ps at global
-       route and 351.4 ps extracted; still open
+       route and 351.4 ps extracted; run r27's record: with the rounds
+       judged on incremental routes, padding chains through delay buffers
+       and a second lift stage after the global-route repair, 346.1 ps at
+       global route and 329.6 ps extracted (``make clock-report``), met
    * - 24
      - A [frozen] placement cannot be kept while the ECO resizes cells,
        since a wider cell that detailed placement moves keeps its name.
@@ -250,8 +255,9 @@ are named by their ``+test`` argument.
        routed in the ECO's own database, took 270 markers to 4 in a trial
        and is now the ECO's last step, not yet judged by sign-off); run
        r21's record (two held-wire routes that did not converge); since
-       release 1.4 the released layout is the routed base, and ``make
-       signoff`` runs the ECO only with ``ECO=1``; still open
+       release 1.4 no release uses this ECO, and ``make signoff`` runs it
+       only with ``ECO=1``; release 1.6's threshold-voltage ECO changes no
+       wire and needs no route; still open
    * - 26
      - A spare cluster pitch taken from the full period is too wide for an
        enable fix, which has well under a period.

@@ -9,12 +9,12 @@ edge. Eight of the nine SRAM macros stand in a row along the south edge,
 and the logic fills the band above them. The field macro stands at the
 north edge, beside the field-tile pins.
 
-The figures on this page come from run r23's routed base, the layout of
-release 1.5, as ``signoff`` judged it (the release notes give the sign-off
-status). Its input streams are ready only in the load phase, as in release
-1.4, and it keeps release 1.2's spare cells and its abstract with open
-supply straps. It has no timing ECO. Its ``clk`` insertion delay misses the
-cap by 1.4 ps at SS (below).
+The figures on this page come from run r27's layout, that of release 1.6,
+as ``signoff`` judged it (the release notes give the sign-off status): its
+routed base with one cell moved to a faster threshold voltage. Its input
+streams wait for each other at the first beat of the frame agreed after a
+core reset, and it keeps release 1.2's spare cells and its abstract with
+open supply straps.
 
 Pins
 ----
@@ -29,11 +29,11 @@ edges). Positions are from the die's lower-left corner.
    * - Ports
      - Edge
      - Pins
-     - Span in run r23 (as in runs r21 and r22)
+     - Span in run r27
    * - ``s_axis_left_*``
      - west
      - 132
-     - y = 90.25 to 156.01 um
+     - y = 89.87 to 156.01 um
    * - ``s_axis_hist_*``
      - west
      - 132
@@ -41,11 +41,11 @@ edges). Positions are from the die's lower-left corner.
    * - ``m_axis_left_*``
      - east
      - 132
-     - y = 99.76 to 150.83 um
+     - y = 100.62 to 149.39 um
    * - ``m_axis_right_*``
      - east
      - 132
-     - y = 101.29 to 145.07 um
+     - y = 102.92 to 147.76 um
    * - ``s_axis_field_*``
      - north
      - 68
@@ -61,7 +61,7 @@ edges). Positions are from the die's lower-left corner.
    * - ``scan_in``, ``scan_out``
      - south
      - 64
-     - x = 22.48 to 229.45 um, eight chains in each of the four macro channels
+     - x = 22.00 to 229.45 um, eight chains in each of the four macro channels
    * - ``scan_en``
      - south
      - 1
@@ -99,7 +99,7 @@ and ``scan_en`` is 1.
 The specification caps the insertion delay at 350 ps on ``clk`` and 420 ps
 on ``ctl_clk``, so that the block balances with the compositor and the
 display pipe. The table gives the arrival at the registers' clock pins in
-run r23, from ``make clock-report`` on the extracted layout with the
+run r27, from ``make clock-report`` on the extracted layout with the
 constraints' own port drivers and derates. Both modes give the same figures.
 The clock report does not run at TT.
 
@@ -114,33 +114,33 @@ The clock report does not run at TT.
      - Latest (ps)
    * - ``clk``
      - SS
-     - 221.3
-     - 290.5
-     - 351.4
+     - 214.8
+     - 287.2
+     - 329.6
    * - ``clk``
      - FF
-     - 140.2
-     - 196.3
-     - 246.6
+     - 136.8
+     - 193.6
+     - 230.0
    * - ``ctl_clk``
      - SS
-     - 281.7
-     - 288.6
-     - 292.3
+     - 283.2
+     - 290.7
+     - 295.1
    * - ``ctl_clk``
      - FF
-     - 176.9
-     - 181.8
-     - 185.0
+     - 177.7
+     - 182.7
+     - 186.4
 
-The earliest ``clk`` pin at both corners is an SRAM clock pin. The latest
-is a register of the bank capture of strip 1, bank 3, lane 1, which misses
-the 350 ps cap at SS by 1.4 ps (the release notes' open items). ``ctl_clk`` is delayed at its pin so that its registers' mean
-arrival meets that of ``clk``.
+The earliest ``clk`` pin at both corners is the field SRAM's clock pin. The
+latest is a spare flop at SS and a register of the history input at FF.
+``ctl_clk`` is delayed at its pin so that its registers' mean arrival meets
+that of ``clk``.
 
 Port budgets count from the mean clock arrival at the block's registers as
 ``signoff`` measures it. To balance your clock against the block, use these
-means from the sign-off run of run r23:
+means from the sign-off run of run r27:
 
 .. list-table::
    :header-rows: 1
@@ -151,13 +151,13 @@ means from the sign-off run of run r23:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 270.3
-     - 212.4
-     - 182.9
+     - 267.2
+     - 209.7
+     - 180.3
    * - ``ctl_clk``
-     - 271.1
-     - 205.8
-     - 171.1
+     - 273.0
+     - 207.0
+     - 171.9
 
 Resets
 ------
@@ -239,9 +239,9 @@ of hold uncertainty.
 
 Every input is captured in a flop beside its pin and every output comes from
 one, so the block's side of a port path is short. Sign-off holds the clock
-of every port register within 47.05 ps of the mean. In run r23 the farthest
-reads 37.9 ps from the mean at SS (a bank capture register of strip 1,
-bank 3), 32.1 ps at TT and 29.2 ps at FF.
+of every port register within 47.05 ps of the mean. In run r27 the farthest
+reads 39.5 ps from the mean at SS, 35.0 ps at TT and 33.9 ps at FF, each a
+register of the history input.
 
 Power
 -----
@@ -287,7 +287,7 @@ If your bump map differs, the drop below does not hold, and the block must
 be analysed again with your sites.
 
 The specification allows a static drop of 3% of the supply on each rail,
-and the drops of the SoC grid and the block add. In run r23 the block's own
+and the drops of the SoC grid and the block add. In run r27 the block's own
 drop, at the typical corner (0.7 V) on the full-load workload, takes the
 following share of that budget:
 
@@ -301,22 +301,22 @@ following share of that budget:
      - Left for the SoC
      - Worst point
    * - ``VDD``
-     - 1.84% (12.9 mV)
-     - 61%
-     - 1.16%
-     - a ``clk`` leaf buffer at (52.7, 19.2) um
+     - 1.79% (12.5 mV)
+     - 60%
+     - 1.21%
+     - a ``clk`` leaf buffer at (65.3, 69.9) um
    * - ``VSS``
-     - 2.24% (15.7 mV)
+     - 2.26% (15.8 mV)
      - 75%
-     - 0.76%
+     - 0.74%
      - an SRAM macro at (10.5, 44.1) um
 
-These drops are estimates. They were computed at 67.4 mW, in which each
+These drops are estimates. They were computed at 67.5 mW, in which each
 SRAM macro counts with its typical-only view's power plus the
 specification's assumed 3.5 mW, so they err high. ``make power-check`` gives
 the full-load power with the assumed 3.5 mW in place of the views' figure.
 
-The table gives the power of run r23 from ``make power-check``, with
+The table gives the power of run r27 from ``make power-check``, with
 extracted parasitics at the typical corner and the testbench's sustained
 workload, idle and partial-load activity. Figures that include the macros
 rest on the specification's assumed 3.5 mW for each and are estimates.
@@ -330,23 +330,23 @@ rest on the specification's assumed 3.5 mW for each and are estimates.
      - Of full load
      - Limit
    * - Full load
-     - 24.77 mW
+     - 24.81 mW
      - 100%
      -
    * - Idle
-     - 3.23 mW
+     - 3.25 mW
      - 13.1%
      - at most 15%
    * - Partial load
-     - 14.18 mW
-     - 57.2%
+     - 14.20 mW
+     - 57.3%
      - at most 60%
    * - Sources valid in half the cycles at random (information)
-     - 20.03 mW
+     - 20.06 mW
      - 80.9%
      -
 
-At full load the block draws 56.63 mW with the nine macros at 3.5 mW each
+At full load the block draws 56.67 mW with the nine macros at 3.5 mW each
 and the 0.36 mW of the nets that the macros drive.
 
 SRAM models

@@ -1,4 +1,4 @@
-Release notes, sxe 1.5
+Release notes, sxe 1.6
 ======================
 
 ``sxe`` is the stereo-shared frame extrapolation engine of a headset display
@@ -11,55 +11,62 @@ stage and full scan. The specification gives the function, the interface
 description the ports and registers, and the integration notes what you
 need to place and time the block.
 
-Release 1.5 is the routed base of run r23, with release 1.4's RTL and no
-timing ECO. ``signoff`` passes every check on it. One project check fails:
-``clk`` insertion reads 351.4 ps at SS, 1.4 ps over the 350 ps cap, at one
-lane capture register (``make clock-report``). Release 1.1 stays the last
-release that met every target.
+Release 1.6 is the layout of run r27: its routed base with one cell moved
+to a faster threshold voltage by the threshold-voltage ECO. ``signoff``
+passes every check on it, and every project check passes, ``clk``
+insertion among them (329.6 ps at SS against 350 ps). It is the first
+release since 1.1 that meets every target.
 
-What changed from release 1.4
+What changed from release 1.5
 -----------------------------
 
-The RTL and the interface are unchanged. The layout is new:
-
-* Slew is met. Repair at placement and global route now aims 20% under the
-  320 ps limit; release 1.4 had 80 pins over it at SS.
-* Clock-pin slew is met (41.9 ps at TT, against 60 ps). Registers that lie
-  more than 50 um from the buffer that clocks them get a buffer of their
-  own; in release 1.4 ten registers of the left-eye input's index sat 61 um
-  from theirs (81.7 ps).
-* Every port register's clock lies inside its window (37.9 ps from the
-  mean at SS, against 47.05 ps; release 1.4: 52.7 ps at one register).
-* ``clk`` insertion falls from 379.5 ps to 351.4 ps at SS. The clock stage
-  judges each round of its clock lifts on a fresh global route and undoes a
-  round that makes the latest register later; in release 1.4 a round of
-  leaf lifts had made four spare flops the latest registers.
-* Hold repair at global route aims 20 ps over hold, and hold at FF comes out
-  at +5.7 ps (release 1.4: +2.2 ps); setup at SS is +7.2 ps (+0.3 ps).
-* The mean clock arrivals change slightly (integration notes, clocks), and
-  the committed Liberty models with them. Pins, outline and abstract are
-  unchanged.
-* ``make signoff`` judges the routed base and runs the timing ECO only
-  with ``ECO=1``.
+* The RTL changes. After a core reset, an input stream that takes the first
+  beat of the agreed frame holds ``tready`` low until the other two have
+  taken theirs, and a core reset while some but not all of them wait keeps
+  the agreed frame. In release 1.5, core resets that came faster than a
+  frame of the left and history inputs let the field input run one frame
+  ahead at each reset, and after enough of them the inputs started on
+  different frames (a field frame 16 frames later than the left-eye and
+  history frames in the testbench's ``reset_storm``). The frame-start
+  counts of the three inputs now never lie more than two apart, for any
+  number and spacing of core resets (specification, resets; interface,
+  input streams).
+* The first band after a reset loads for 2 cycles more, while the inputs
+  wait for each other. Throughput on the reference workload is 2.137 pixels
+  a cycle as before (15,627 cycles against 15,625).
+* ``clk`` insertion falls from 351.4 ps to 329.6 ps at SS. The clock stage
+  judges its lifts on incremental routes, since a second full global route
+  in one session reads the tree tens of ps later; padding chains run
+  through delay buffers that feed other delay buffers; and the global-route
+  stage lifts late gates and leaf buffers again after its own repair.
+* ``make signoff`` runs a threshold-voltage ECO on the routed base, which
+  moves cells of paths under 3 ps of setup slack at SS to a faster
+  threshold voltage of the same footprint and changes no wire. In this
+  release it swapped one cell, on the path from ``s_axis_field_tuser`` to
+  the field port's ready register.
+* Hold at FF is +10.0 ps (release 1.5: +5.7 ps) and setup at SS +6.8 ps
+  (+7.2 ps). The port window's farthest register reads 39.5 ps from the mean
+  at SS (37.9 ps), and clock-pin slew at TT 57.7 ps (41.9 ps), both inside
+  their limits.
+* Pin placement follows the new global placement, so 708 of the 773 pins
+  move along their edges (by up to 37 um, ``s_axil_rdata[10]``), and the
+  spans of three port groups and the scan pins change by up to 2.7 um
+  (integration notes, pins). Edges, outline and supply straps are
+  unchanged. The mean clock arrivals change slightly (integration notes,
+  clocks), and the committed abstract and Liberty models with them.
 
 Open items
 ----------
 
-* ``clk`` insertion at SS is 351.4 ps at
-  ``u_lanes.g_strip[1].g_bank[3].u_capture.g_lane[1].first[2]``, against
-  350 ps (``make clock-report``, pending row ``clock_insertion_clk``). At
-  FF it is 246.6 ps. The clock stage lifted four lane gates but not this
-  lane's; its own global-route readings, on which it judges each round,
-  lie 30 to 50 ps from those of the global-route stage. A second round of
-  gate lifts from 345 ps (run r24) undid every lift and read 395.6 ps at
-  global route, and was reverted.
-* The clock pin of gen_bank[0]'s left SRAM has 87.1 ps of slew at SS in a
+* The clock pin of gen_bank[0]'s left SRAM has 82.9 ps of slew at SS in a
   reading of the extracted layout made outside the project's checks
-  (release 1.4: 60.0 ps): the macro-row split put
-  that macro's clock buffer at the macro's centre, 41 um from its pin.
-  signoff's clock-pin slew item leaves out the SRAM clock pins, and the pin
-  meets the macro's Liberty limit. Paths through the SRAMs are estimates
-  in any case, since their views are typical only.
+  (release 1.5: 87.1 ps): the macro-row split puts that macro's clock
+  buffer at the macro's centre, 41 um from its pin. signoff's clock-pin
+  slew item leaves out the SRAM clock pins, and the pin meets the macro's
+  Liberty limit. Paths through the SRAMs are estimates in any case, since
+  their views are typical only.
+* The timing ECO's held-wire route did not converge on run r21's base, and
+  no release since 1.3 uses that ECO (design review, row 25).
 
 Views
 -----
@@ -76,44 +83,40 @@ them is an estimate.
 Sign-off status
 ---------------
 
-Run r23 built the block from an empty build folder at commit 50127a9
-(``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record``). Its sign-off run
-failed only on the committed views, which were release 1.4's, and on the
-pending rows of ``clocks`` and ``electrical``, under which nothing failed
-any more. Commit d3918b3 commits run r23's views and figures and removes
-those rows, and ``signoff run`` at that commit on run r23's build folder
+Run r27 carried the placement of run r26 (the RTL of commit 1c66bee, built
+from an empty build folder on 11 threads) through the clock stage and global
+route of commit 4ba0452, and ``make signoff NUM_CORES=11
+SIGNOFF_FLAGS=--record`` at that commit finished it. Its routed base failed
+``slack`` on one port path by 0.9 ps at SS, and ``rebuilt`` on release 1.5's
+committed views. Commit 2d9b960 adds the threshold-voltage ECO, which swapped
+one cell, and commit 57085e1 commits the ECO layout's views and removes the
+pending list. ``signoff run`` at commit 57085e1 on run r27's ECO layout
 ended::
 
   SIGNOFF PASS sxe: 31 passed; not applicable: antenna, levels, faults
 
 Every group passed, among them ``routing`` (no violation) and ``drc``,
-``slack`` (setup +7.2 ps at SS, hold +5.7 ps at FF and +16.1 ps at TT, in
+``slack`` (setup +6.8 ps at SS, hold +10.0 ps at FF and +27.8 ps at TT, in
 both modes), ``clocks``, ``electrical``, ``crossings``, ``equiv``,
-``rtl``, ``gatesim``, ``lvs``, ``ir`` (1.84% VDD, 2.24% VSS), ``power``
-(67.4 mW), ``bench``, ``coverage``, ``mutants``, ``rebuilt`` and
-``record``. ``frozen`` compares the base with itself here and reports no
-change. The project's checks ``x-check``, ``scan-check``, ``cell-check``,
-``power-check`` (idle 13.1%, partial load 57.2%) and ``floorplan-check``
-passed, and ``make clock-report`` failed on ``clk`` insertion.
-
-Run r25 then rebuilt the layout by one ``make signoff NUM_CORES=12
-SIGNOFF_FLAGS=--record`` from an empty build folder at commit d3918b3, in
-101 minutes. Its ``6_final.def`` equals run r23's, and its sign-off run
-ended ``SIGNOFF PASS sxe: 30 passed; not applicable: antenna, levels,
-faults, record`` (``record`` wrote the same figures as the committed
-file). ``make signoff`` ended ``FAIL`` on ``make clock-report`` alone.
+``rtl``, ``gatesim``, ``lvs``, ``ir`` (1.79% VDD, 2.26% VSS), ``power``
+(67.5 mW), ``bench``, ``coverage``, ``mutants``, ``frozen`` (one cell
+resized, no net rerouted), ``rebuilt`` and ``record``. The project's checks
+``make clock-report`` (``clk`` 329.6 ps, ``ctl_clk`` 295.1 ps at SS),
+``cell-check``, ``power-check`` (idle 13.1%, partial load 57.3%),
+``scan-check`` and ``floorplan-check`` passed on it, and ``x-check`` on the
+RTL.
 
 Rebuilding
 ----------
 
 ``make signoff`` builds the block from the sources through synthesis,
-placement with the spare clusters, the clock tree, routing and GDS, and
-builds the views. It then runs the whole ``signoff`` on the routed base and
-the project's checks (clock report, four-state reset run, scan, cell
-shares, power ratios and floorplan). Every step runs, and the target ends
-with ``make signoff: PASS`` only when all of them pass; ``ECO=1`` runs the
-timing ECO before the views and judges its layout. A base stage repeats
-exactly at a fixed thread count: run r22 rebuilt release 1.4's routed base
-bit for bit. Release 1.4 was judged at commit e83315a, release 1.3 at
+placement with the spare clusters, the clock tree, routing and GDS, runs the
+threshold-voltage ECO and builds the views. It then runs the whole
+``signoff`` on the final layout and the project's checks (clock report,
+four-state reset run, scan, cell shares, power ratios and floorplan). Every
+step runs, and the target ends with ``make signoff: PASS`` only when all of
+them pass; ``ECO=1`` runs the timing ECO instead and ``ECO=0`` judges the
+routed base. A run repeats exactly at a fixed thread count. Release 1.5 was
+judged at commit d3918b3, release 1.4 at commit e83315a, release 1.3 at
 commit 7c07b91, release 1.2 at commit ce6842c, and release 1.1 rebuilds
 from commit 8a68343.

@@ -6,8 +6,8 @@ left-eye frame, the previous right-eye output and one motion and disparity
 field, and produces the left-eye and right-eye frames for display time. The
 SoC has one engine, between the render compositor and the display pipe. It is
 hardened as one flat ASAP7 block, ``sxe``, clocked at 1.0625 GHz (941 ps), with
-three pixel lanes and nine single-port SRAM macros. Run r23 (release 1.5)
-has 60,117 standard cells after synthesis and 69,844 placed in its layout,
+three pixel lanes and nine single-port SRAM macros. Run r27 (release 1.6)
+has 60,203 standard cells after synthesis and 70,696 placed in its layout,
 spare cells included, in place of the first estimate of about
 50,000. The reason is given under Size.
 
@@ -600,7 +600,7 @@ specification allows. The lane pipe holds most of the cells, and its
 bilinear filters hold about 60% of the pipe's cells and its bank captures
 about 25%. Both grow with every lane, so no allowed lane count reaches the
 estimate. Three lanes still sustain 2.137 output pixels a cycle on the
-reference workload in runs r16, r17, r20, r21 and r23, against the 1.6 required.
+reference workload in runs r16, r17, r20, r21, r23 and r27, against the 1.6 required.
 
 The pipeline changes that met the 941 ps period (runs r04 and r07) brought
 the synthesized count down to 60,171 standard cells in run r16. The clock
@@ -616,7 +616,10 @@ streams take beats only in the load phase, synthesizes to 60,117 cells, and
 its routed base, the layout of release 1.4, places 68,772 with the spares.
 Run r23, with the same RTL, slew repair 20% under the limit and hold repair
 20 ps over at global route, places 69,844 in its routed base, the layout of
-release 1.5.
+release 1.5. Run r27, whose input streams wait for each other after a core
+reset, synthesizes to 60,203 cells and places 70,696 with the spares, its
+clock lifts at global route and their second repair included; its
+threshold-voltage ECO resizes one cell, the layout of release 1.6.
 
 RTL freeze
 ~~~~~~~~~~

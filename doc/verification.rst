@@ -52,8 +52,9 @@ regenerates every case and compares it with the committed files.
 Testbench runs
 --------------
 
-Every run ends with ``BENCH PASS`` on the RTL at three lanes. In run r23's
-sign-off run on 12 threads the bench check took 105 s with its build.
+Every run ends with ``BENCH PASS`` on the RTL at three lanes. In run r27's
+sign-off run on 11 threads the bench check took 136 s with its build, and
+the runs simulate for 7.1 s together.
 
 .. list-table::
    :header-rows: 1

@@ -233,3 +233,21 @@ the SRAM views are estimates, because those views are typical only.
      - 0
      - 9,710
      - 60,117 synthesized, 69,844 placed with the spares
+   * - `r26 <r26_reset_rtl.rst>`_ (the waiting realignment with release 1.5's flow; stopped)
+     - clock stage, from an empty build folder on 11 threads with the RTL of commit 1c66bee; every gate lift undone on a second-route bias (387.1 ps on the first route, 447.8 ps on the third); its placement carried on as run r27
+     - not timed
+     -
+     -
+     - not routed
+     - not routed
+     -
+     - 60,212 in the synthesis report
+   * - `r27 <r27_clock_stages.rst>`_ (release 1.6: clock lifts judged on incremental routes, a lift stage at global route, threshold-voltage ECO)
+     - run r26's placement through the flow of commit 4ba0452 on 11 threads, then ``make signoff`` at that commit (routed base: setup -0.9 ps at SS on one port path) and the ECO of commit 2d9b960 (one cell swapped); ``signoff run`` at commit 57085e1: SIGNOFF PASS (31 passed), ``clk`` insertion 329.6 ps at SS
+     - 6.8
+     - 0, 0
+     - 10.0
+     - 0
+     - 0
+     - 9,791
+     - 60,203 synthesized, 70,696 placed with the spares

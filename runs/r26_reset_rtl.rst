@@ -1,5 +1,5 @@
 Run r26: the waiting realignment, placed with release 1.5's flow (stopped in the clock stage)
-===========================================================================================
+=============================================================================================
 
 Run r26 was ``make cts NUM_CORES=11`` from an empty build folder on the RTL
 of commit 1c66bee (input streams wait at the agreed frame's first beat) and
@@ -10,9 +10,10 @@ was kept and carried on as run r27.
 Synthesis and placement
 -----------------------
 
-Synthesis gave 60,212 cells and 8,189 flops (release 1.5: 60,126 and 8,180),
-the nine flops of the change, with 192 clock gates as before. Global and
-detailed placement passed the placement gate in both modes.
+The synthesis report counts 60,212 cells and 8,189 flops (release 1.5:
+60,126 and 8,180), the nine flops of the change, with 192 clock gates as
+before. Global and detailed placement passed the placement gate in both
+modes.
 
 Clock stage
 -----------

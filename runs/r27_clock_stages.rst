@@ -126,3 +126,78 @@ cell::
 
 The flow's own timing read that path 0.5 ps better than sign-off's before
 the swap, inside the 3 ps margin.
+
+Sign-off of the ECO layout
+--------------------------
+
+Commit 57085e1 commits the ECO layout's views (``make views-commit``) and
+removes the pending list. ``signoff run signoff/sxe.toml -D flow=build/flow
+-D variant=eco -D views=build/views -j 4`` at that commit, in this run's
+build folder, ended::
+
+  SIGNOFF PASS sxe: 31 passed; not applicable: antenna, levels, faults
+
+Lines from the report::
+
+  pass setup/func/SS 0.008442 ns (at least 0), u_lanes.g_lane[2].g_filter[1].u_bilinear.tap_fraction_x[2]$_DFF_P_/QN to u_lanes.g_lane[2].g_filter[1].u_bilinear.rows[13]$_DFF_P_/D
+  pass output_setup/func/SS 0.006766 ns (at least 0), ctl_rst_n to s_axil_wready
+  pass hold/func/FF 0.009998 ns (at least 0), u_lanes.g_strip[0].g_bank[3].u_capture.g_lane[2].first[1]$_DFF_P_/QN to u_lanes.g_strip[0].g_bank[1].u_capture.g_lane[2].first[3]$_DFF_P_/SI
+  pass port_skew/func/SS/clk 0.039522 ns (at most 0.04705), u_hist_in.beat[70]$_DFF_P_/CLK at 0.3067, mean 0.2672; 0 of 631 port registers over
+  pass slew/func/TT 57.65 ps (at most 60), u_lanes.g_lane[2].g_filter[1].u_bilinear.row_fraction_y[2]$_DFF_P_/CLK; 0 of 8276 pins over
+  pass slew/func/SS 0 pins over; worst _092070_/A1 0.3044 ns (at most 0.32)
+  pass drop/VDD 1.791 % (at most 3), 12.5 mV at clkbuf_leaf_1_clk_regs (65.34, 69.93)
+  pass drop/VSS 2.257 % (at most 3), 15.8 mV at gen_bank[0].u_left_sram.u_macro (10.52, 44.064)
+
+The project's checks, run in the same build folder::
+
+  clock report: clk        8163 registers  insertion min  214.8  mean  287.2  max  329.6 ps  skew  114.9 ps  cap  350 ps  ok
+  clock report: clk latest spare_66_sdfhx1_0/CLK
+  clock report: ctl_clk     122 registers  insertion min  283.2  mean  290.7  max  295.1 ps  skew   11.9 ps  cap  420 ps  ok
+  cell check: SLVT share 11.42% (limit 28%)
+  cell check: gated share of the function's flops 98.35%
+  power ratios: idle          1000 to 3000 (2000)            3.251    13.1%     15%
+  power ratios: partial load  7608 to 22712 (15104)         14.203    57.3%     60%
+  scan compare: 32 of 32 chains shift as traced
+  ok: spare clusters at every site, every cell within 19.7 um of one (pitch 20 um)
+
+``make floorplan-check`` first failed in this build folder (42 cells more
+than 20 um from a cluster), because the folder's result files had been
+given new dates to carry run r26's stages over, and the check took the
+global placement, not the legalized one, as the newest database. On
+``FLOORPLAN_DB`` set to the legalized ``3_place.odb`` it passed as above.
+Clock-pin slew at TT rose from 41.9 ps in release 1.5 to 57.65 ps, 2.35 ps
+inside the limit, at a register of lane 2's second filter
+(``row_fraction_y[2]``); its cause was not traced.
+
+.. figure:: r27_final.png
+
+   Run r27's ECO layout, cells only (``make final-picture``), each spare
+   cluster framed.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (run r23)
+     - Run r27's ECO layout
+   * - ``clk`` insertion at SS (ps)
+     - 351.4
+     - 329.6
+   * - Setup at SS (ps)
+     - +7.2
+     - +6.8
+   * - Hold at FF (ps)
+     - +5.7
+     - +10.0
+   * - Port window at SS (ps, limit 47.05)
+     - 37.9
+     - 39.5
+   * - Clock-pin slew at TT (ps, limit 60)
+     - 41.9
+     - 57.65
+   * - Cells placed, spares included
+     - 69,844
+     - 70,696

@@ -106,6 +106,14 @@ resized, no net rerouted), ``rebuilt`` and ``record``. The project's checks
 ``scan-check`` and ``floorplan-check`` passed on it, and ``x-check`` on the
 RTL.
 
+Run r28 then rebuilt the layout by one ``make signoff NUM_CORES=11
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit 57085e1, in
+121 minutes. Every stage repeated run r27, and the ECO layout's
+``6_final.def`` equals run r27's. Its sign-off run ended ``SIGNOFF PASS
+sxe: 30 passed; not applicable: antenna, levels, faults, record``
+(``record`` wrote the figures that ``runs/signoff.csv`` now holds), every
+project check passed, and ``make signoff`` ended ``PASS``.
+
 Rebuilding
 ----------
 

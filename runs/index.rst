@@ -251,3 +251,12 @@ the SRAM views are estimates, because those views are typical only.
      - 0
      - 9,791
      - 60,203 synthesized, 70,696 placed with the spares
+   * - `r28 <r28_release.rst>`_ (release 1.6, rebuilt)
+     - one ``make signoff`` from an empty build folder at commit 57085e1 on 11 threads, 121 minutes; every stage repeated run r27, ECO layout's DEF identical; SIGNOFF PASS (30 passed); ``make signoff: PASS``
+     - 6.8
+     - 0, 0
+     - 10.0
+     - 0
+     - 0
+     - 9,791
+     - 60,203 synthesized, 70,696 placed with the spares

@@ -12,7 +12,9 @@ scan.
 
 Release 1.6 is the layout of run r27: its routed base with one cell swapped
 to a faster threshold voltage by the threshold-voltage ECO, built at commit
-2d9b960 and judged at commit 57085e1 (`runs/r27_clock_stages.rst`). Its RTL makes each input stream wait at the
+2d9b960 and judged at commit 57085e1 (`runs/r27_clock_stages.rst`), and
+rebuilt by run r28, one `make signoff` from an empty build folder at commit
+57085e1 (`runs/r28_release.rst`). Its RTL makes each input stream wait at the
 first beat of the frame agreed after a core reset until the other two have
 taken theirs, so that repeated core resets no longer drive the streams
 apart (specification, resets). `signoff` passes every check on it, and
@@ -84,7 +86,9 @@ target: die 250.56 by 157.68 um (39,508.3 um2), core 246.24 by 153.36 um
 
 Figures are those of run r27's ECO layout as `signoff run` at commit
 57085e1 judged it, with `make clock-report`, `cell-check`, `power-check`,
-`scan-check` and `floorplan-check` on it. The signoff
+`scan-check` and `floorplan-check` on it; run r28 rebuilt the same layout
+from an empty build folder at that commit, and its `make signoff` gave the
+same figures. The signoff
 figures are in `runs/signoff.csv`. Release 1.1's figures are in its release
 notes, of commit 8a68343.
 
@@ -109,7 +113,7 @@ Verilog, and Python 3 with NumPy and pytest.
 | `make clock-trial`, `route-trial` | a scratch clock tree on the placed database, or a scratch global route on the tree's, judged in minutes |
 | `make views`, `views-commit` | the hand-off views of the final layout and their check, and the refresh of the committed abstract and models |
 | `make picture`, `final-picture` | the placed or final layout's cells as a PNG, each spare cluster framed |
-| `make signoff` | builds from the sources through GDS, the threshold-voltage ECO, the views, the whole `signoff` run on the final layout and the project's own checks (outside CI: run r27's detailed route took 31 minutes and 27.5 GB on 11 threads); `ECO=1` runs the timing ECO instead, `ECO=0` judges the routed base; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | builds from the sources through GDS, the threshold-voltage ECO, the views, the whole `signoff` run on the final layout and the project's own checks (outside CI: run r28 took 91 minutes to the ECO layout's GDS on 11 threads, its detailed route 31 minutes and 27.5 GB, and the views, sign-off run and checks 30 minutes more); `ECO=1` runs the timing ECO instead, `ECO=0` judges the routed base; `SIGNOFF_FLAGS=--record` records the figures |
 | `make scan-check`, `cell-check`, `power-check`, `clock-report`, `floorplan-check`, `x-check` | the project's own measurements of what `signoff` does not judge: chains and the shift simulation, SLVT and gated shares with spare cells counted apart, power ratios, clock insertion and skew, utilization and spare clusters, and the four-state reset run |
 | `make cases` | regenerate `tests/cases` from the reference model |
 

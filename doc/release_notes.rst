@@ -61,7 +61,7 @@ Open items
 * The clock pin of gen_bank[0]'s left SRAM has 82.9 ps of slew at SS in a
   reading of the extracted layout made outside the project's checks
   (release 1.5: 87.1 ps): the macro-row split puts that macro's clock
-  buffer at the macro's centre, 41 um from its pin. signoff's clock-pin
+  buffer at the macro's centre, far from its pin (41 um in run r23). signoff's clock-pin
   slew item leaves out the SRAM clock pins, and the pin meets the macro's
   Liberty limit. Paths through the SRAMs are estimates in any case, since
   their views are typical only.

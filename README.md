@@ -44,7 +44,7 @@ at commit 7c07b91 runs release 1.3's.
 - The clock pin of gen_bank[0]'s left SRAM reads 82.9 ps of slew at SS in a
   reading of the extracted layout made outside the project's checks, since
   the macro-row split puts that macro's clock buffer at the macro's centre,
-  41 um from the pin (release 1.5: 87.1 ps). signoff's clock-pin slew item
+  far from the pin (41 um in run r23, release 1.5, where it read 87.1 ps). signoff's clock-pin slew item
   leaves out the nine SRAM clock pins, and the pin meets Liberty's limit.
   The fix (commit 65d57e9) changed the whole clock stage's outcome in run
   r24 and was reverted with it.
